@@ -6,7 +6,7 @@ ifndef KIT_LIB
 include flow/common/asap7.mk
 endif
 
-SLICE_BUILD := build/mae_slice
+SLICE_BUILD ?= build/mae_slice
 SLICE_LANES ?= 2
 SLICE_RTL := $(sort $(wildcard rtl/*.v))
 SLICE_SDC := constraints/mae_slice.func.sdc

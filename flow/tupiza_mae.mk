@@ -6,7 +6,7 @@ ifndef KIT_LIB
 include flow/common/asap7.mk
 endif
 
-TOP_BUILD := build/tupiza_mae
+TOP_BUILD ?= build/tupiza_mae
 TOP_RTL := $(sort $(wildcard rtl/*.v))
 TOP_SDC := constraints/tupiza_mae.func.sdc
 # The reset synchronizer is the top's only register with an asynchronous clear, so that
