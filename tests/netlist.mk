@@ -84,3 +84,46 @@ check-scan-case: $(NETLIST_CHECKS)/cell_flavours.v
 		CHECK_SLICE_NETLIST=$(SCAN_CASE)/mae_slice_cut.v > $(SCAN_CASE)/check.log 2>&1
 	grep -E '^(FAIL scan chains|chain [0-9]+: [0-9]+ of)' $(SCAN_CASE)/check.log
 	grep '^SCAN FAIL' $(SCAN_CASE)/scan_slice/flush.log
+
+# Four-state control outputs
+# Every run of the testbench on the RTL, with a monitor bound into both levels that fails on a
+# valid, ready, request or grant signal that is unknown in a cycle after reset. The verdict is
+# the monitors' own: seven lines of CONTROL KNOWN a run, one a level and slice.
+ifndef TB_FILES
+-include tb/tb.mk
+endif
+FOUR_STATE := $(NETLIST_CHECKS)/four_state
+FOUR_STATE_FILES := tests/four_state/control_known.sv tests/four_state/control_binds.sv
+FOUR_STATE_RUNS ?= $(TB_RUNS)
+
+# $(call four_state_run,RUN,LOG,MORE_FILES)
+define four_state_run
+	( list=$(2:.log=.f); \
+	printf '%s\n' $(TB_RTL) $(TB_FILES) $(FOUR_STATE_FILES) $(3) > $$list; \
+	echo "+$(1)" | sed 's/,/\n+/g' >> $$list; \
+	echo "+period_ns=$(TB_PERIOD)" >> $$list; \
+	$(call simulate,$$list,tupiza_mae_tb,1,$(2)) || true; \
+	known=$$(grep -c '^CONTROL KNOWN' $(2)); \
+	unknown=$$(grep -c '^CONTROL UNKNOWN' $(2)); \
+	bench=$$(grep -E '^BENCH (PASS|FAIL)' $(2) | tail -1); \
+	echo "$(1): $$known levels known, $$unknown with unknowns ($${bench:-no bench verdict})"; \
+	grep -m 5 ' is [xz] at ' $(2); \
+	[ $$known -eq 7 ] && [ $$unknown -eq 0 ] )
+endef
+
+.PHONY: check-four-state check-four-state-case
+check-four-state:
+	@test -n "$(TB_FILES)" || { echo "FAIL four-state: tb/tb.mk gives no testbench"; exit 1; }
+	@mkdir -p $(FOUR_STATE)
+	@failed=0; \
+	for run in $(FOUR_STATE_RUNS); do \
+	  $(call four_state_run,$$run,$(FOUR_STATE)/$$run.log) || failed=1; \
+	done; \
+	exit $$failed
+
+# The monitors must refuse a run in which one slice's response request is forced unknown.
+check-four-state-case:
+	@test -n "$(TB_FILES)" || { echo "FAIL four-state: tb/tb.mk gives no testbench"; exit 1; }
+	@mkdir -p $(FOUR_STATE)
+	! $(call four_state_run,test=latency,$(FOUR_STATE)/case.log,tests/cases/four_state_forced_x.sv --top four_state_forced_x)
+	grep 'u_slice2.control_known_slice: xb_rsp_req is x' $(FOUR_STATE)/case.log
