@@ -27,7 +27,7 @@ proc need_file {name path} {
 }
 proc listed {items {most 5}} {
     if {![llength $items]} { return none }
-    set shown [lrange $items 0 [expr {$most - 1}]]
+    set shown [lrange [lsort -dictionary $items] 0 [expr {$most - 1}]]
     if {[llength $items] > $most} { lappend shown "and [expr {[llength $items] - $most}] more" }
     join $shown {, }
 }
@@ -701,8 +701,12 @@ if {[need_file slice $::env(SLICE_DEF)]} {
             set detail [format "%s, as in the floorplan, so its %.2f%% holds here" $detail $utilization]
         } else {
             lassign [concat [lindex $outline 1] [lindex $outline 2] [lindex $outline 3]] die_x die_y core_x1 core_y1 core_x2 core_y2
-            set detail [format "%s; the floorplan's die is %.3f x %.3f um and core %.3f x %.3f um, or its SRAMs stand elsewhere, so this layout is not built on it and the 53%% rule cannot be judged here" \
-                $detail [um $die_x] [um $die_y] [um [expr {$core_x2 - $core_x1}]] [um [expr {$core_y2 - $core_y1}]]]
+            set moved {}
+            foreach macro [lindex $here 4] {
+                if {$macro ni [lindex $outline 4]} { lappend moved [lindex $macro 0] }
+            }
+            set detail [format "%s; the floorplan's die is %.3f x %.3f um and core %.3f x %.3f um, SRAMs placed elsewhere: %s; so this layout is not built on it and the 53%% rule cannot be judged here" \
+                $detail [um $die_x] [um $die_y] [um [expr {$core_x2 - $core_x1}]] [um [expr {$core_y2 - $core_y1}]] [listed $moved]]
         }
         check slice/outline $same $detail
     }
