@@ -1,0 +1,49 @@
+# Copy of a flat netlist for the equivalence checker: tclsh netlist_copy.tcl IN OUT PORT..
+#
+# The named output ports become inner wires, and instances without connections (fill and
+# tap cells, which no Liberty file describes) are left out. A port that the netlist lacks
+# is an error, so a renamed port cannot slip through.
+
+lassign $argv source target
+set removed [lrange $argv 2 end]
+set in [open $source]
+set out [open $target w]
+
+# port list of the module header
+set header ""
+while {[gets $in line] >= 0} {
+    append header $line "\n"
+    if {[string match "*);*" $line]} break
+}
+if {![regexp {^\s*module\s+(\S+)\s*\((.*)\);} $header -> module ports]} {
+    error "netlist_copy: no module header in $source"
+}
+set kept {}
+foreach port [split $ports ","] {
+    set port [string trim $port]
+    if {$port ni $removed} { lappend kept $port }
+}
+puts $out "module $module ([join $kept {, }]);"
+
+# declarations and instances
+set found {}
+set dropped 0
+while {[gets $in line] >= 0} {
+    if {[regexp {^\s*output\s+(\[[^\]]+\]\s+)?([^\s;]+)\s*;} $line -> range name] && $name in $removed} {
+        puts $out " wire $range$name;"
+        lappend found $name
+        continue
+    }
+    if {[regexp {^\s*\S+\s+\S+\s*\(\);\s*$} $line]} {
+        incr dropped
+        continue
+    }
+    puts $out $line
+}
+close $in
+close $out
+
+foreach name $removed {
+    if {$name ni $found} { error "netlist_copy: $source has no output $name" }
+}
+puts "netlist_copy: [llength $found] ports made wires, $dropped unconnected instances left out"
