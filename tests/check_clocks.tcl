@@ -1,11 +1,4 @@
 # Clock insertion delay and skew of one level at one corner, and across the levels at the top
-#
-# The slice's run writes its figures, which the top's run at the same corner reads: a slice's
-# registers are seen from the top's clock port at the arrival on the slice's clock pin plus
-# their latency inside the slice. The top's registers that face a slice over the crossbar
-# (xb_* pins) are balanced to that slice's crossbar registers, and each slice's two groups
-# must lie within 5% of the period (37 ps) of their joint mean, the window that sign-off
-# holds each level's port registers to.
 
 set failures 0
 set passes 0
@@ -133,7 +126,7 @@ proc facing_registers {pins direction} {
 lassign [arrivals [register_clock_pins]] registers missing
 set figures [spread [dict values $registers]]
 check $item [expr {![llength $missing] && [lindex $figures 0] > 0 && [lindex $figures 1] > 0}] \
-    "[describe $figures] from the clock port; [llength $missing] without a clock arrival: [listed $missing]"
+    "registers [describe $figures] after the clock port, late arrivals with derates; [llength $missing] without a clock arrival: [listed $missing]"
 
 if {$level eq "slice"} {
     # the registers behind the crossbar pins, which the top's registers face
@@ -153,6 +146,12 @@ if {$level eq "slice"} {
 }
 
 # ---------------------------------------------------------------- top: across the levels
+# A slice's registers are seen from the top's clock port at the arrival on its clock pin plus
+# their latency inside the slice, which the slice's run at the same corner wrote. That run
+# leaves out the port's driving cell, as the slice's views do, so that the top's own driver
+# counts once. The top's registers that face a slice over the crossbar (xb_* pins) must lie
+# with that slice's crossbar registers within 5% of the period (37 ps) of their joint mean,
+# the window that sign-off holds each level's port registers to.
 set channel [open $::env(FIGURES) w]
 puts $channel "corner $corner"
 puts $channel "registers $figures"
@@ -207,8 +206,9 @@ foreach slice $slices {
         [expr {abs($seen_low - $mean)}] [expr {abs($seen_high - $mean)}]]
     set worst [expr {max($worst, $off)}]
     if {$off > $window} { lappend wrong [format "%s %.1f ps" $slice $off] }
-    lappend lines [format "%s: clock pin at %.1f ps, the slice's registers at %.1f to %.1f ps (its crossbar registers %.1f to %.1f), the top's %d facing them at %.1f to %.1f; %.1f ps from their joint mean of %.1f" \
-        $slice $pin_arrival [expr {$pin_arrival + $all_low}] [expr {$pin_arrival + $all_high}] $seen_low $seen_high \
+    set pin_slew [get_property $clock_pin slew_max_rise]
+    lappend lines [format "%s: clock pin at %.1f ps with %.1f ps of slew, the slice's registers at %.1f to %.1f ps (its crossbar registers %.1f to %.1f), the top's %d facing them at %.1f to %.1f; %.1f ps from their joint mean of %.1f" \
+        $slice $pin_arrival $pin_slew [expr {$pin_arrival + $all_low}] [expr {$pin_arrival + $all_high}] $seen_low $seen_high \
         $top_count $top_low $top_high $off $mean]
 }
 foreach line $lines { puts "check_clocks: $line" }

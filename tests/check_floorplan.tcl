@@ -705,8 +705,8 @@ if {[need_file slice $::env(SLICE_DEF)]} {
             foreach macro [lindex $here 4] {
                 if {$macro ni [lindex $outline 4]} { lappend moved [lindex $macro 0] }
             }
-            set detail [format "%s; the floorplan's die is %.3f x %.3f um and core %.3f x %.3f um, SRAMs placed elsewhere: %s; so this layout is not built on it and the 53%% rule cannot be judged here" \
-                $detail [um $die_x] [um $die_y] [um [expr {$core_x2 - $core_x1}]] [um [expr {$core_y2 - $core_y1}]] [listed $moved]]
+            set detail [format "%s; the floorplan's die is %.3f x %.3f um and core %.3f x %.3f um, with %d SRAMs placed elsewhere (%s), so this layout is not built on it and the 53%% rule cannot be judged here" \
+                $detail [um $die_x] [um $die_y] [um [expr {$core_x2 - $core_x1}]] [um [expr {$core_y2 - $core_y1}]] [llength $moved] [listed $moved]]
         }
         check slice/outline $same $detail
     }

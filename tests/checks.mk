@@ -12,12 +12,11 @@ endif
 
 CHECKS_BUILD ?= build/checks
 
-# Routed layouts. The top's file names follow its sign-off configuration until its flow
-# names them.
+# routed layouts, as each level's last stage writes them
 SLICE_FINAL_DEF ?= $(SLICE_BUILD)/6_final.def
 SLICE_FINAL_SPEF ?= $(SLICE_BUILD)/6_final.spef
-TOP_FINAL_DEF ?= $(TOP_BUILD)/6_final.def
-TOP_FINAL_SPEF ?= $(TOP_BUILD)/6_final.spef
+TOP_FINAL_DEF ?= $(TOP_BUILD)/8_final.def
+TOP_FINAL_SPEF ?= $(TOP_BUILD)/8_final.spef
 
 CHECK_LEF_LIST = $(TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_MACRO_LEF) $(TOP_SLICE_LEF)
 CHECK_FINAL_ENV = CHECK_LEFS="$(CHECK_LEF_LIST)" STAGE=final \
@@ -37,7 +36,7 @@ check-layout-final:
 # levels at the top, from the slice's figures of the same corner
 CLOCK_CORNERS := SS FF
 clock_figures = $(CHECKS_BUILD)/clocks_slice_$(1).txt
-slice_clock_env = LEVEL=slice CORNER=$(1) LEFS="$(SLICE_LEFS)" \
+slice_clock_env = LEVEL=slice CORNER=$(1) PORT_DRIVERS=0 LEFS="$(SLICE_LEFS)" \
 	LIBS="$(foreach vt,$(SLICE_VT),$(call cell_libs,$(vt),$(1))) $(SLICE_MACRO_LIB)" \
 	DEF=$(SLICE_FINAL_DEF) SPEF=$(SLICE_FINAL_SPEF) SDC=$(SLICE_SDC) FIGURES=$(call clock_figures,$(1))
 top_clock_env = LEVEL=top CORNER=$(1) LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF)" \
@@ -96,7 +95,7 @@ check-case-slvt:
 check-case-utilization:
 	@$(call floorplan_case,utilization_grown_netlist,^FAIL slice/utilization:)
 check-case-outline:
-	@$(call floorplan_case,outline_moved_sram,^FAIL slice/outline: .*SRAMs placed elsewhere: [^n])
+	@$(call floorplan_case,outline_moved_sram,^FAIL slice/outline: .*with 1 SRAMs placed elsewhere .u_merge)
 check-case-channels:
 	@$(call floorplan_case,channels_wide,^FAIL slices/channels: .*14\.368)
 check-case-keepout-cell:
