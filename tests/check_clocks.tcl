@@ -32,7 +32,13 @@ foreach variable {LEVEL CORNER LEFS LIBS DEF SPEF SDC FIGURES} {
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set item clocks/${level}_$corner
-set needed [concat $::env(LEFS) $::env(LIBS) $::env(DEF) $::env(SPEF) $::env(SDC)]
+# SPEF=estimate times a layout before routing from its placement, with the kit's wire RC (RC_TCL).
+set estimate [expr {$::env(SPEF) eq "estimate"}]
+if {$estimate && (![info exists ::env(RC_TCL)] || $::env(RC_TCL) eq "")} {
+    check $item 0 "cannot run: estimating needs RC_TCL"
+    finish
+}
+set needed [concat $::env(LEFS) $::env(LIBS) $::env(DEF) $::env(SDC) [expr {$estimate ? $::env(RC_TCL) : $::env(SPEF)}]]
 if {$level eq "top"} {
     if {![info exists ::env(SLICE_FIGURES)]} {
         check $item 0 "cannot run: SLICE_FIGURES is not set"
@@ -61,10 +67,16 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
     namespace eval ::case [list source $::env(CHECK_CASE)]
 }
 
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {$estimate} {
+    source $::env(RC_TCL)
+    estimate_parasitics -placement
+    set item $item/estimated
+} else {
+    read_spef $::env(SPEF)
+}
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 set window [expr {0.05 * $period}]

@@ -38,10 +38,10 @@ CLOCK_CORNERS := SS FF
 clock_figures = $(CHECKS_BUILD)/clocks_slice_$(1).txt
 slice_clock_env = LEVEL=slice CORNER=$(1) PORT_DRIVERS=0 LEFS="$(SLICE_LEFS)" \
 	LIBS="$(foreach vt,$(SLICE_VT),$(call cell_libs,$(vt),$(1))) $(SLICE_MACRO_LIB)" \
-	DEF=$(SLICE_FINAL_DEF) SPEF=$(SLICE_FINAL_SPEF) SDC=$(SLICE_SDC) FIGURES=$(call clock_figures,$(1))
+	DEF=$(SLICE_FINAL_DEF) SPEF=$(SLICE_FINAL_SPEF) SDC=$(SLICE_SDC) RC_TCL=$(RC_TCL) FIGURES=$(call clock_figures,$(1))
 top_clock_env = LEVEL=top CORNER=$(1) LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF)" \
 	LIBS="$(foreach vt,$(TOP_VT),$(call cell_libs,$(vt),$(1))) $(SLICE_VIEWS)/mae_slice_$(1).lib" \
-	DEF=$(TOP_FINAL_DEF) SPEF=$(TOP_FINAL_SPEF) SDC=$(TOP_SDC) SLICE_FIGURES=$(call clock_figures,$(1)) \
+	DEF=$(TOP_FINAL_DEF) SPEF=$(TOP_FINAL_SPEF) SDC=$(TOP_SDC) RC_TCL=$(RC_TCL) SLICE_FIGURES=$(call clock_figures,$(1)) \
 	FIGURES=$(CHECKS_BUILD)/clocks_top_$(1).txt
 
 .PHONY: $(foreach corner,$(CLOCK_CORNERS),check-clocks-slice-$(corner) check-clocks-top-$(corner))
