@@ -35,8 +35,9 @@ EQUIV_SLICE_NETLIST ?= $(SLICE_BUILD)/6_final.v
 EQUIV_SLICE_WORDS = $(foreach lib,$(SLICE_LIBS),lib $(lib)) $(foreach lib,$(SLICE_MACRO_LIB),macro $(lib)) \
 	param LANES=$(SLICE_LANES)
 
-# top: its newest database, routed where it exists, with the slices as black boxes on both sides
-EQUIV_TOP_DB ?= $(firstword $(wildcard $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/4_place.odb))
+# top: the database of its last stage, with the slices as black boxes on both sides
+EQUIV_TOP_STAGES := 8_final 7_route 6_groute 5_cts 4_place
+EQUIV_TOP_DB ?= $(firstword $(wildcard $(foreach stage,$(EQUIV_TOP_STAGES),$(TOP_BUILD)/$(stage).odb)))
 EQUIV_TOP_WORDS = $(foreach lib,$(TOP_LIBS),lib $(lib)) blackbox mae_slice
 
 # Each proof takes the netlist as it stands and never runs the flow, so it always runs again.

@@ -9,9 +9,13 @@ set removed [lrange $argv 2 end]
 set in [open $source]
 set out [open $target w]
 
-# port list of the module header
+# port list of the module header, after any comment
 set header ""
 while {[gets $in line] >= 0} {
+    if {$header eq "" && ![regexp {^\s*module\s} $line]} {
+        puts $out $line
+        continue
+    }
     append header $line "\n"
     if {[string match "*);*" $line]} break
 }
