@@ -476,67 +476,9 @@ module tupiza_mae_tb;
   // ------------------------------------------------------------------
   // requests and waits
 
-  function automatic bit [255:0] pattern(int a, int b);
-    bit [255:0] value;
-    for (int w = 0; w < 4; w++)
-      value[64*w +: 64] = mix64({8'(w), 8'(seed), 16'(a), 32'(b)});
-    return value;
-  endfunction
-
-  function automatic bit [127:0] subkey(int slice, int slot, int generation);
-    return {mix64({16'h4b31, 8'(slice), 8'(slot), 32'(generation)}),
-            mix64({16'h4b32, 8'(slice), 8'(slot), 32'(generation)})};
-  endfunction
-
-  function automatic bit [2:0] key_of(bit [24:0] sector);
-    return 3'(1 + (sector >> 6) % 7);
-  endfunction
-
-  function automatic request rd(int port, int slice, bit [24:0] sector);
-    return new_request(port, OP_READ, slice, sector, key_of(sector), '0, '0);
-  endfunction
-
-  function automatic request wr(int port, int slice, bit [24:0] sector, bit [255:0] data);
-    return new_request(port, OP_WRITE, slice, sector, key_of(sector), '1, data);
-  endfunction
-
-  function automatic request pw(int port, int slice, bit [24:0] sector, bit [31:0] mask,
-                                bit [255:0] data);
-    return new_request(port, OP_WRITE, slice, sector, key_of(sector), mask, data);
-  endfunction
-
-  function automatic request cfg(int port, int slice, int slot, int index, bit [127:0] value,
-                                 int set = 0);
-    return new_request(port, OP_CONFIG, slice, {19'b0, set[0], slot[2:0], index[1:0]}, 3'd0,
-                       '0, {128'b0, value});
-  endfunction
-
-  function automatic bit busy();
-    if (outstanding.size() != 0)
-      return 1'b1;
-    for (int p = 0; p < PORTS; p++)
-      if (waiting(p) != 0)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
-
-  function automatic void show_waiting();
-    int shown;
-    shown = 0;
-    foreach (outstanding[k]) begin
-      if (shown < 8)
-        $display("    unanswered: %s accepted at %0d", describe(outstanding[k]),
-                 outstanding[k].t_accept);
-      shown++;
-    end
-    for (int p = 0; p < PORTS; p++)
-      if (waiting(p) != 0)
-        $display("    port %0d has %0d requests not accepted", p, waiting(p));
-  endfunction
 
   // waits for every request to be answered
   task automatic drain(int limit = 6000);
@@ -733,33 +675,6 @@ module tupiza_mae_tb;
       void'(wr(i % PORTS, slice, 25'((first_line + 25'(i)) << 6), pattern(7100, i)));
     drain(30000);
   endtask
-
-  function automatic int line_writes(int slice, bit [24:0] line, int level = 0);
-    bit [28:0] k;
-    k = block_key(slice, line_address(level, 26'(line)));
-    return write_requests.exists(k) ? write_requests[k] : 0;
-  endfunction
-
-  function automatic void mark_tampered(int slice, bit [24:0] sector);
-    sector_record record;
-    record = get_sector(slice, sector);
-    record.tampered = 1'b1;
-  endfunction
-
-  // an injected error must have been met by a read
-  function automatic void check_error_used(int slice, bit [25:0] addr);
-    if (error_once.exists(block_key(slice, addr))) begin
-      fail($sformatf("bench: the error injected on block 0x%07h of slice %0d was never read", addr,
-                     slice));
-      error_once.delete(block_key(slice, addr));
-    end
-  endfunction
-
-  function automatic int reads_of(int slice, bit [25:0] addr);
-    bit [28:0] k;
-    k = block_key(slice, addr);
-    return read_requests.exists(k) ? read_requests[k] : 0;
-  endfunction
 
   // random traffic over a small pool of sectors, so that requests collide
   task automatic random_traffic(int per_port, int decode_percent);
