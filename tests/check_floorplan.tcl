@@ -105,6 +105,11 @@ proc signal_bterms {block} {
     }
 }
 
+# signal pins whose names match a pattern
+proc named {block pattern} {
+    lmap bterm [signal_bterms $block] { if {![string match $pattern [$bterm getName]]} continue; set bterm }
+}
+
 # highest signal layer that a level's flow scripts route on
 proc flow_top_layer {folder} {
     set files [glob -nocomplain -directory $folder *.tcl]
@@ -754,9 +759,6 @@ if {[need_file slice $::env(SLICE_DEF)]} {
     }
     check pins/slice_clock_scan [expr {![llength $wrong] && $chains == 8}] \
         "clk nearest the middle of the north edge, scan_in and scan_out of each of $chains chains over the middle of its eighth of the core; wrong: [listed $wrong]"
-    proc named {block pattern} {
-        lmap bterm [signal_bterms $block] { if {![string match $pattern [$bterm getName]]} continue; set bterm }
-    }
     set groups {}
     foreach pattern {xb_req_* cph_req_* rst_n scan_en cph_rsp_* xb_rsp_*} { lappend groups $pattern [named $block $pattern] }
     check_group_order pins/slice_north_order $groups
