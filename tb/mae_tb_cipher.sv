@@ -65,6 +65,15 @@ module mae_tb_cipher
                            SLICE, addr, key));
         end
       end
+      // the same keystream after a reset, where the cipher keys stayed
+      if (keystream_reuse_check) begin
+        bit [101:0] k;
+        k = {SLICE[2:0], key, addr, counter};
+        if (keystream_requested.exists(k) && keystream_requested[k] < reset_count)
+          fail($sformatf("cph_%0d keystream of sector 0x%07h key %0d counter %016h.%02h requested again after a reset",
+                         SLICE, addr, key, counter[69:6], counter[5:0]));
+        keystream_requested[k] = reset_count;
+      end
     end else begin
       if (!is_line_block(addr) || addr[0])
         fail($sformatf("cph_%0d line request for 0x%07h, not the first block of a line", SLICE, addr));
@@ -137,6 +146,8 @@ module mae_tb_cipher
         stream_queue.push_back(req_kind ? '0 : keystream(1'b0, req_key, req_epoch, req_addr, req_counter));
         pad_queue.push_back(pad_of(req_kind, req_key, req_epoch, req_addr, req_counter));
         latency = 1 + int'(next_random(random_state) % cph_latency_max[SLICE]);
+        if (latency < cph_latency_min[SLICE])
+          latency = cph_latency_min[SLICE];
         due_queue.push_back(cycle + latency);
       end
 

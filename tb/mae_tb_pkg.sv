@@ -41,6 +41,8 @@ package mae_tb_pkg;
   int mc_stall_percent[SLICES] = '{0, 0, 0, 0, 0, 0};
   int mc_gap_percent[SLICES] = '{0, 0, 0, 0, 0, 0};
   longint mc_hold_until[SLICES] = '{0, 0, 0, 0, 0, 0};
+  int mc_twreq_stall_percent[SLICES] = '{0, 0, 0, 0, 0, 0};
+  int cph_latency_min[SLICES] = '{1, 1, 1, 1, 1, 1};
   int cph_latency_max[SLICES] = '{8, 8, 8, 8, 8, 8};
   int cph_stall_percent[SLICES] = '{0, 0, 0, 0, 0, 0};
   int trace_slice = -1;
@@ -67,6 +69,13 @@ package mae_tb_pkg;
 
   typedef cipher_request cipher_list[$];
   cipher_list cipher_log[bit [28:0]];
+
+  // Sector keystreams requested since the run began, with the number of the
+  // reset they followed. A reset keeps them, since the cipher block's keys
+  // stay as they were.
+  bit keystream_reuse_check = 1'b0;
+  int reset_count = 0;
+  int keystream_requested[bit [101:0]];
 
   // ------------------------------------------------------------------
   // transactions at the L2 ports
@@ -368,6 +377,7 @@ package mae_tb_pkg;
 
     // reset erases the protected region and the subkeys
     static function void model_reset();
+      reset_count++;
       sectors.delete();
       lines0.delete();
       written_since_reset.delete();

@@ -579,6 +579,8 @@ module tupiza_mae_tb;
       mc_stall_percent[s] = 0;
       mc_gap_percent[s] = 0;
       mc_hold_until[s] = 0;
+      mc_twreq_stall_percent[s] = 0;
+      cph_latency_min[s] = 1;
       cph_latency_max[s] = 8;
       cph_stall_percent[s] = 0;
     end
@@ -859,6 +861,114 @@ module tupiza_mae_tb;
     if (rate < 996)
       fail($sformatf("workload fed from six ports at %0d sectors per 1,000 cycles, below 996", rate));
     end_test("t3_six_ports");
+    settle_neighbours();
+
+    // T4: two responses to one port, the second granted in the cycle after
+    // the first, and the second's sector tampered: it must answer AUTH_FAIL
+    begin_test("t4_second_response_tag");
+    setup();
+    sector = 25'h0c30000;
+    for (int i = 0; i < 32; i++)
+      void'(wr(2, 3, sector + 25'(i), pattern(160, i)));
+    drain();
+    for (int i = 1; i < 32; i += 2) begin
+      tamper_block(3, {1'b0, sector + 25'(i)}, 3 * i);
+      mark_tampered(3, sector + 25'(i));
+    end
+    for (int latency = 1; latency <= 8; latency += 7) begin
+      cph_latency_max[3] = latency;
+      for (int i = 0; i < 32; i += 2) begin
+        void'(rd(2, 3, sector + 25'(i)));
+        void'(rd(2, 3, sector + 25'(i + 1)));
+      end
+      drain();
+    end
+    settle_neighbours();
+    end_test("t4_second_response_tag");
+
+    // T5: a read reaches the slice before the packets of slot 0, so the tree
+    // key is sealed at zero and a line's tag is its pad alone. The old body
+    // of a level-0 line under its present tag, with the sector and tag block
+    // that it counted, must fail.
+    begin_test("t5_tree_key_sealed_at_zero");
+    reset_dut(reset_cycles);
+    wait_ready();
+    void'(rd(0, 1, 25'h0c40100));
+    drain();
+    load_keys(5);
+    sector = 25'h0c40000;
+    begin
+      bit [25:0] first;
+      bit [25:0] tag_block;
+      bit [255:0] old_low;
+      bit [255:0] old_high;
+      bit [255:0] new_high;
+      bit [255:0] old_data;
+      bit [255:0] old_tags;
+      first = line_address(0, 26'(sector >> 6));
+      tag_block = TAG_BASE + 26'(sector >> 2);
+      void'(wr(1, 1, sector, pattern(161, 0)));
+      drain();
+      evict_line(1, 1, sector >> 6);
+      evict_tags(1, 1, 20);
+      old_low = memory_read(1, first);
+      old_high = memory_read(1, first + 26'd1);
+      old_data = memory_read(1, {1'b0, sector});
+      old_tags = memory_read(1, tag_block);
+      void'(wr(1, 1, sector, pattern(161, 1)));
+      drain();
+      evict_line(1, 1, sector >> 6);
+      evict_tags(1, 1, 21);
+      store[block_key(1, first)] = old_low;
+      // the old counters under the present tag
+      new_high = memory_read(1, first + 26'd1);
+      store[block_key(1, first + 26'd1)] = {new_high[255:192], old_high[191:0]};
+      store[block_key(1, {1'b0, sector})] = old_data;
+      store[block_key(1, tag_block)] = old_tags;
+      bad_lines[bad_line_key(1, 0, 26'(sector >> 6))] = 1'b1;
+      void'(rd(1, 1, sector));
+      drain();
+    end
+    end_test("t5_tree_key_sealed_at_zero");
+
+    // T6: a stream of full writes whose tag blocks all miss, with the tag
+    // link at 16 cycles and every keystream at the cipher block's limit
+    begin_test("t6_write_stream_tag_misses");
+    setup();
+    warm(25'h00a0000, 600);
+    for (int s = 0; s < SLICES; s++) begin
+      cph_latency_min[s] = 8;
+      cph_latency_max[s] = 8;
+    end
+    measure_stream("t6_write_stream_sectors_per_kcycle", 2, 900, 200, 500, 25'h00a0000, rate);
+    if (rate < 996)
+      fail($sformatf("write stream with every tag block fetched at %0d sectors per 1,000 cycles, below 996",
+                     rate));
+    settle_neighbours();
+    end_test("t6_write_stream_tag_misses");
+
+    // T10: a sector written at {0, 1} before a reset and again after it
+    begin_test("t10_keystream_after_reset");
+    setup();
+    keystream_reuse_check = 1'b1;
+    void'(wr(0, 0, 25'h0c50000, pattern(162, 0)));
+    drain();
+    setup();
+    void'(wr(0, 0, 25'h0c50000, pattern(162, 1)));
+    drain();
+    keystream_reuse_check = 1'b0;
+    keystream_requested.delete();
+    end_test("t10_keystream_after_reset");
+
+    // Not a finding of the review: only the tag-block write link stalls, so
+    // a block's write-back can wait in the link's output stage when the block
+    // is taken again, and its fetch must still wait until the write is
+    // accepted.
+    begin_test("tag_fetch_behind_stalled_write");
+    setup();
+    mc_twreq_stall_percent[4] = 85;
+    tag_block_turns(4, 25'h0c60000, 16);
+    end_test("tag_fetch_behind_stalled_write");
   endtask
 
   // ------------------------------------------------------------------
@@ -999,6 +1109,44 @@ module tupiza_mae_tb;
         void'(rd(p, 0, 25'h0300200 + 25'(p * 64 + i)));
     drain(4000);
     end_test("r9_six_ports_one_slice");
+    tag_place_in_flight();
+  endtask
+
+  // A read of a sector never written answers at once, while the fetch of its
+  // tag block is still out. Its place must not take another block before that
+  // fetch has arrived, or the other block's requests read its tags. The first
+  // round reads the other blocks, the second writes them.
+  task automatic tag_place_in_flight();
+    request first;
+    bit [24:0] base;
+    int waited;
+    begin_test("tag_place_in_flight");
+    setup();
+    for (int round = 0; round < 2; round++) begin
+      base = 25'h0310000 + 25'(64 * round);
+      for (int b = 0; b < 12; b++)
+        void'(wr(b % PORTS, 2, base + 25'(4 * b), pattern(56 + round, b)));
+      drain();
+      evict_tags(3, 2, 10 + round);
+      mc_tag_latency[2] = 48;
+      first = rd(0, 2, base + 25'd49);
+      waited = 0;
+      while (!first.answered && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      for (int b = 0; b < 12; b++)
+        if (round == 0)
+          void'(rd(b % PORTS, 2, base + 25'(4 * b)));
+        else
+          void'(wr(b % PORTS, 2, base + 25'(4 * b), pattern(58, b)));
+      drain();
+      mc_tag_latency[2] = 16;
+      for (int b = 0; b < 12; b++)
+        void'(rd(b % PORTS, 2, base + 25'(4 * b)));
+      drain();
+    end
+    end_test("tag_place_in_flight");
   endtask
 
   // ------------------------------------------------------------------
@@ -1048,6 +1196,7 @@ module tupiza_mae_tb;
     drain();
     end_test("r4_overflow_level0");
     walk_other_key();
+    walk_holds_line_requests();
 
     // A sector under level-3 line 1: its four lines leave the cache from the
     // bottom up, pushed by lines under level-3 line 0, so that line 1 is
@@ -1090,6 +1239,64 @@ module tupiza_mae_tb;
     end
     drain();
     end_test("tree_walks");
+  endtask
+
+  // The trigger of a walk takes hazard entry k behind k reads of another line,
+  // which stay live on a slow memory while the walk's children take their
+  // tag-block places. A read of another sector of the walked line, sent once
+  // the walk has rewritten a child, waits until the trigger is answered, and
+  // so does a packet behind it on its port (slot 0 is sealed, so the packet
+  // changes nothing).
+  task automatic walk_holds_line_requests();
+    int entries[6] = '{2, 6, 8, 13, 20, 31};
+    bit [24:0] filler;
+    bit [24:0] first;
+    request trigger;
+    request later;
+    request behind;
+    int start_count;
+    int waited;
+    begin_test("walk_holds_line_requests");
+    setup();
+    filler = 25'h0428000;
+    for (int i = 0; i < 32; i++)
+      void'(wr(2, 5, filler + 25'(i), pattern(78, i)));
+    for (int w = 0; w < 6; w++) begin
+      first = 25'h0420000 + 25'(64 * w);
+      void'(wr(2, 5, first + 25'd1, pattern(79, w)));
+      void'(wr(2, 5, first + 25'd2, pattern(80, w)));
+    end
+    for (int i = 0; i < 63; i++) begin
+      for (int w = 0; w < 6; w++)
+        void'(wr(1, 5, 25'h0420000 + 25'(64 * w + 5), pattern(81 + w, i)));
+      if (i % 20 == 19)
+        drain();
+    end
+    drain();
+    for (int w = 0; w < 6; w++) begin
+      first = 25'h0420000 + 25'(64 * w);
+      mc_latency[5] = 100;
+      for (int i = 0; i < entries[w]; i++)
+        void'(rd(1, 5, filler + 25'(i)));
+      trigger = wr(1, 5, first + 25'd5, pattern(86, w));
+      start_count = reencrypted_sectors[5];
+      waited = 0;
+      while (reencrypted_sectors[5] == start_count && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      mc_latency[5] = 16;
+      if (reencrypted_sectors[5] == start_count)
+        fail($sformatf("bench: no child of the walk of line 0x%05h was rewritten", first >> 6));
+      later = rd(3, 5, first + 25'd9);
+      behind = cfg(3, 5, 0, 0, 128'h1);
+      drain();
+      if (later.t_response <= trigger.t_response || behind.t_response <= trigger.t_response)
+        fail($sformatf("walk of line 0x%05h with its trigger behind %0d reads: a request of the line or one behind it was answered at %0d and %0d, before the trigger at %0d",
+                       first >> 6, entries[w], later.t_response, behind.t_response,
+                       trigger.t_response));
+    end
+    end_test("walk_holds_line_requests");
   endtask
 
   // An overflow walk meets a sector last written under another key slot,
@@ -1136,6 +1343,16 @@ module tupiza_mae_tb;
     evict_line(2, 2, line + 25'd2);
     tamper_block(2, line_address(0, 26'(line + 25'd2)) + 26'd1, 44);
     bad_lines[bad_line_key(2, 0, 26'(line + 25'd2))] = 1'b1;
+    // Siblings at positions 40 to 43 are cached and clean at the walk. The
+    // one at 40 + i sits behind i level-1 lines of its set, each kept from
+    // being a leaf by a cached child, so it takes way i.
+    for (int i = 0; i < 4; i++) begin
+      for (int m = 1; m <= i; m++)
+        void'(rd(0, 2, ((25'(40 + i + 64 * (56 + m)) << 6) + 25'(44 + 2 * i + m)) << 6));
+      drain();
+      void'(rd(0, 2, (line + 25'(40 + i)) << 6));
+      drain();
+    end
     start_count = retagged_lines[2];
     iterations = 0;
     while (retagged_lines[2] == start_count && iterations < 90) begin
@@ -1153,6 +1370,19 @@ module tupiza_mae_tb;
     void'(rd(1, 2, (line + 25'd2) << 6));
     drain();
     end_test("r5_overflow_level1");
+
+    // The walk marked each cached sibling dirty, so when clean lines of its
+    // set push it out it is written back, and reads under it pass.
+    begin_test("r5_cached_siblings");
+    for (int i = 0; i < 4; i++) begin
+      for (int n = 1; n <= 4; n++) begin
+        void'(rd(1, 2, (line + 25'(40 + i + 64 * n)) << 6));
+        drain();
+      end
+      void'(rd(2, 2, ((line + 25'(40 + i)) << 6) + 25'd3));
+      drain();
+    end
+    end_test("r5_cached_siblings");
   endtask
 
   // ------------------------------------------------------------------
@@ -1255,6 +1485,16 @@ module tupiza_mae_tb;
     bad_lines[bad_line_key(3, 0, 26'(sector >> 6))] = 1'b1;
     void'(rd(3, 3, sector));
     void'(rd(3, 3, sector + 25'd9));
+    drain();
+    // full writes under the bad line write nothing, and the data of the
+    // writes between them must not slip
+    for (int i = 0; i < 3; i++) begin
+      void'(wr(3, 3, sector + 25'(20 + i), pattern(93, 20 + i)));
+      void'(wr(3, 3, 25'h0501e00 + 25'(i), pattern(93, 30 + i)));
+    end
+    drain();
+    for (int i = 0; i < 3; i++)
+      void'(rd(4, 3, 25'h0501e00 + 25'(i)));
     drain();
     store[block_key(3, first)] = saved_low;
     bad_lines.delete(bad_line_key(3, 0, 26'(sector >> 6)));
@@ -1560,6 +1800,28 @@ module tupiza_mae_tb;
     drain();
     settle_neighbours();
     end_test("case4_response_grants");
+
+    // Ten tag blocks take turns in the eight places, so that blocks come
+    // back while their write-backs still wait in their places behind others.
+    begin_test("tag_write_back_churn");
+    setup();
+    tag_block_turns(4, 25'h0730000, 16);
+    end_test("tag_write_back_churn");
+  endtask
+
+  // Writes and reads over ten tag blocks in turn, then a read of each sector.
+  task automatic tag_block_turns(int slice, bit [24:0] base, int rounds);
+    for (int round = 0; round < rounds; round++)
+      for (int b = 0; b < 10; b++) begin
+        void'(wr(b % PORTS, slice, base + 25'(4 * b + round % 4), pattern(150 + round, b)));
+        if (round > 0)
+          void'(rd((b + 3) % PORTS, slice, base + 25'(4 * ((b + 5) % 10) + (round - 1) % 4)));
+      end
+    drain();
+    settle_neighbours();
+    for (int i = 0; i < 40; i++)
+      void'(rd(i % PORTS, slice, base + 25'(i)));
+    drain();
   endtask
 
   // ------------------------------------------------------------------
@@ -1574,13 +1836,32 @@ module tupiza_mae_tb;
     for (int p = 0; p < PORTS; p++)
       void'(rd(p, p, 25'h0800000 + 25'(p)));
     drain();
+    end_test("r13_reset_from_random_state");
+
+    // Every subkey is zero until its packet, so a write under any slot is
+    // tagged with its pad alone. The tags are checked as their blocks leave.
+    begin_test("keys_clear_at_reset");
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 8; k++)
+        void'(new_request(s, OP_WRITE, s, 25'h0810000 + 25'(k), 3'(k), '1, pattern(132 + s, k)));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      evict_tags(s, s, 9 + s);
+    check_waiting_tags();
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 8; k++)
+        void'(new_request((s + 1) % PORTS, OP_READ, s, 25'h0810000 + 25'(k), 3'(k), '0, '0));
+    drain();
+    end_test("keys_clear_at_reset");
+
+    begin_test("first_keys_after_reset");
     load_keys(2);
     for (int p = 0; p < PORTS; p++) begin
       void'(wr(p, p, 25'h0800000 + 25'(p), pattern(130, p)));
       void'(rd(p, p, 25'h0800000 + 25'(p)));
     end
     drain();
-    end_test("r13_reset_from_random_state");
+    end_test("first_keys_after_reset");
 
     state = 64'h5bd1_e995_1234_5678 ^ 64'(seed);
     for (int round = 0; round < 4; round++) begin
@@ -1662,11 +1943,11 @@ module tupiza_mae_tb;
         test_collisions();
       end
       "tree": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 60000;
         test_tree();
       end
       "overflow": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         test_overflow();
       end
       "tamper": begin
@@ -1686,7 +1967,7 @@ module tupiza_mae_tb;
         test_reset();
       end
       "review3": begin
-        watchdog_cycles = 30000;
+        watchdog_cycles = 60000;
         test_review3();
       end
       "random": begin
