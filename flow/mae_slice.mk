@@ -1,4 +1,4 @@
-# Channel slice: synthesis, floorplan and placement, each stage saved under build/mae_slice
+# Channel slice: synthesis to the routed GDS and timing views, each stage saved under build/mae_slice
 ifndef TOOLS_FLOW_MK
 include tools/flow.mk
 endif
@@ -68,9 +68,18 @@ $(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/4_groute.odb flow/mae_slice/route.tcl
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) RCX_RULES=$(RCX_RULES) \
 		$(call pnr,flow/mae_slice/route.tcl,$(SLICE_BUILD)/5_route.log)
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/5_route.odb flow/mae_slice/final.tcl flow/mae_slice/report.tcl
+$(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/5_route.odb flow/mae_slice/fill.tcl flow/mae_slice/report.tcl
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< RCX_RULES=$(RCX_RULES) \
-		$(call pnr,flow/mae_slice/final.tcl,$(SLICE_BUILD)/6_final.log)
+		$(call pnr,flow/mae_slice/fill.tcl,$(SLICE_BUILD)/6_1_fill.log)
+
+# The ECO round on the filled database gives the final database, DEF, netlist, parasitics
+# and, from these, the GDS and timing views. It times the layout by the parasitics that
+# SLICE_ECO_SPEF names, by default those extracted after fill.
+SLICE_ECO_SPEF ?= $(SLICE_BUILD)/6_1_fill.spef
+
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_1_fill.odb flow/mae_slice/eco.tcl flow/mae_slice/report.tcl
+	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_ECO_SPEF) ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
+		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/eco.tcl,$(SLICE_BUILD)/6_final.log)
 
 # The final slice timed in scan shift too, as sign-off times every mode.
 $(SLICE_BUILD)/6_final_shift.summary: $(SLICE_BUILD)/6_final.odb flow/mae_slice/timing.tcl flow/mae_slice/report.tcl \
@@ -109,13 +118,16 @@ runs/mae_slice_placed.png: $(SLICE_BUILD)/2_place.odb flow/common/picture.tcl
 	mkdir -p $(@D)
 	convert $(SLICE_BUILD)/2_place.png -resize 900x900 -colors 64 $@
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-final slice-gds slice-shift slice-views slice-all slice-picture
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-fill slice-eco slice-final \
+	slice-gds slice-shift slice-views slice-all slice-picture
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-place: $(SLICE_BUILD)/2_place.odb
 slice-cts: $(SLICE_BUILD)/3_cts.odb
 slice-groute: $(SLICE_BUILD)/4_groute.odb
 slice-route: $(SLICE_BUILD)/5_route.odb
+slice-fill: $(SLICE_BUILD)/6_1_fill.odb
+slice-eco: $(SLICE_BUILD)/6_final.odb
 slice-final: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds
 slice-shift: $(SLICE_BUILD)/6_final_shift.summary

@@ -22,12 +22,14 @@ foreach inst [$block getInsts] {
 
 # tree
 # The clock enters at the middle of the north edge. The skew bound keeps the registers on
-# port paths near the mean arrival that the port budgets count from. The slew aim and
-# the distance between buffers leave room for what routing adds: wires of the lower
-# layers, which carry the leaves, have twice the resistance of M5.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -max_skew 30 -max_slew 50 -distance_between_buffers 40
+# port paths near the mean arrival that the port budgets count from. Each port path sees
+# 5% derate on the whole insertion delay at both ends, so a short tree gives setup and
+# hold at the ports room together. The tree is built of the two largest SLVT buffers
+# with up to 100 um of M5 between them: with the smaller LVT buffers every 40 um it was
+# 21 levels deep and 523 to 548 ps late at SS, and with these it is 10 levels and 276
+# to 304 ps.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+    -max_skew 30 -max_slew 50 -distance_between_buffers 100
 
 # Leaf buffers of the free-running tree that clock registers, with their input nets: the
 # buffers reached from the clock port through buffers alone, never behind a clock gate.
@@ -65,7 +67,7 @@ foreach pin $srams {
     $pin connect $net
     set name [[$pin getInst] getName]
     lassign [$leaf getLocation] lx ly
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list "$name/clk"] \
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list "$name/clk"] \
         -location [list [expr {($x + $lx) / 2.0 / $dbu}] [expr {($y + $ly) / 2.0 / $dbu}]] \
         -buffer_name sram_clock_$index -net_name sram_clock_$index
     puts [format "cts: %s clocked from the input of %s, %.1f um away" $name [$leaf getName] \
@@ -76,8 +78,9 @@ detailed_placement
 
 # A clock gate of a few registers drives them without a tree of its own, and where the
 # placer took one of them far away, round an SRAM, its wire alone broke the slew limit
-# once routed on the lower layers. Registers over 25 um from their clock driver get a
-# buffer half way.
+# once routed on the lower layers. Registers over 25 um from their clock gate get a
+# buffer half way. The leaf buffers of the tree are sized for their own loads and keep
+# none: on them such buffers made 571 registers up to 29 ps later than the rest.
 set far_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -85,7 +88,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(ICG|BUF)} [[$driver getMaster] getName]]} continue
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} continue
     lassign [$driver getLocation] dx dy
     set far {}
     set sum_x 0
@@ -102,7 +105,7 @@ foreach net [$block getNets] {
     if {![llength $far]} continue
     set x [expr {($dx + $sum_x / [llength $far]) / 2.0 / $dbu}]
     set y [expr {($dy + $sum_y / [llength $far]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $far -location [list $x $y] \
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $far -location [list $x $y] \
         -buffer_name clock_reach_$far_nets -net_name clock_reach_$far_nets
     incr far_nets
 }

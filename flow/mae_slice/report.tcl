@@ -26,10 +26,27 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     report_clock_skew -digits 1 >> $report
     report_clock_skew -hold -digits 1 >> $report
     report_clock_latency -digits 1 >> $report
+
+    # Insertion delay at the registers' clock pins at each corner, without the
+    # derates, which would count into the spread; the constraints are read again after.
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        sta::redirect_string_begin
+        report_clock_latency -scenes $corner -digits 1
+        set text [sta::redirect_string_end]
+        if {![regexp {\n\s*([-\d.]+)\s+([-\d.]+) latency} $text -> early late]} {
+            error "report: no clock latency at $corner"
+        }
+        note $summary [format "%s %s: clock insertion %.1f to %.1f ps, skew %.1f ps" \
+            $stage $corner $early $late [expr {$late - $early}]]
+    }
+    read_sdc $::env(SDC)
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >> $report
 
 set cells 0
+set slvt 0
 set area 0.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -37,7 +54,9 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] ne "CORE"} continue
     incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-note $summary [format "%s: %d cells, %.0f um2 of cells" $stage $cells $area]
+note $summary [format "%s: %d cells, %.0f um2 of cells, %.1f%% SLVT" $stage $cells $area \
+    [expr {100.0 * $slvt / $cells}]]
 close $summary
