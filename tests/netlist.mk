@@ -13,8 +13,8 @@ CHECK_TOP_BUILD ?= build/tupiza_mae
 CHECK_SLICE_NETLIST ?= $(CHECK_SLICE_BUILD)/6_final.v
 
 # The top's newest database, routed where it exists; its netlist is written from it.
-CHECK_TOP_DB ?= $(firstword $(wildcard $(CHECK_TOP_BUILD)/6_final.odb $(CHECK_TOP_BUILD)/5_route.odb \
-	$(CHECK_TOP_BUILD)/4_place.odb))
+CHECK_TOP_STAGES := 8_final 7_route 6_groute 5_cts 4_place
+CHECK_TOP_DB ?= $(firstword $(wildcard $(foreach stage,$(CHECK_TOP_STAGES),$(CHECK_TOP_BUILD)/$(stage).odb)))
 CHECK_TOP_STAGE := $(basename $(notdir $(CHECK_TOP_DB)))
 CHECK_TOP_NETLIST := $(NETLIST_CHECKS)/tupiza_mae_$(CHECK_TOP_STAGE).v
 
@@ -127,3 +127,57 @@ check-four-state-case:
 	@mkdir -p $(FOUR_STATE)
 	! $(call four_state_run,test=latency,$(FOUR_STATE)/case.log,tests/cases/four_state_forced_x.sv --top four_state_forced_x)
 	grep 'u_slice2.control_known_slice: xb_rsp_req is x' $(FOUR_STATE)/case.log
+
+# Flat timing
+# The top and six slices in one design, one corner a call (FLAT_CORNER=SS or FF), each mode
+# in a session of its own, reported under a folder named after the top's stage. The top's
+# parasitics are read where its stage wrote them; before routing it has none, and before
+# its clock tree its registers are clocked through wires alone, which the summary states.
+FLAT_CORNER ?= SS
+FLAT_CORNER_NAME = $(if $(filter SS,$(FLAT_CORNER)),slow,fast)
+FLAT_VT := L R SL
+FLAT_LIBS = $(foreach vt,$(FLAT_VT),$(call cell_libs,$(vt),$(FLAT_CORNER))) \
+	$(foreach macro,$(SLICE_MACROS),$(KIT_LIB)/$(macro).lib)
+FLAT_SLICE_SPEF ?= $(CHECK_SLICE_BUILD)/6_final.spef
+FLAT_TOP_SPEF = $(wildcard $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE).spef)
+FLAT_TIMING = $(NETLIST_CHECKS)/flat_timing/$(CHECK_TOP_STAGE)
+STA := taskset -c $(CPUS) sta -no_init -no_splash -threads $(THREADS) -exit
+# A run that needs more memory than this stops with an error, and the kernel ends it first
+# when memory runs out, so that other runs keep theirs.
+FLAT_MEMORY_GB ?= 24
+# Each session waits, for at most FLAT_WAIT_MINUTES, until this much memory is free.
+FLAT_MEMORY_FREE_GB ?= 16
+FLAT_WAIT_MINUTES ?= 60
+
+.PHONY: flat-timing
+flat-timing: check-top-database
+	@case "$(FLAT_CORNER)" in SS|FF) ;; *) echo "FAIL flat timing: FLAT_CORNER is SS or FF"; exit 1;; esac
+	@for file in $(CHECK_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_LIBS); do \
+	  test -f $$file || { echo "FAIL flat timing: no $$file"; exit 1; }; \
+	done
+	@failed=0; \
+	for mode in func shift; do \
+	  out=$(FLAT_TIMING)/$(FLAT_CORNER)_$$mode; \
+	  mkdir -p $$out; rm -f $$out/summary.txt; \
+	  waited=0; \
+	  while [ $$(awk '/^MemAvailable/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $(FLAT_MEMORY_FREE_GB) ]; do \
+	    [ $$waited -lt $$(( $(FLAT_WAIT_MINUTES) * 60 )) ] || { echo "FAIL flat timing $$mode: less than $(FLAT_MEMORY_FREE_GB) GB free for $(FLAT_WAIT_MINUTES) minutes"; exit 1; }; \
+	    sleep 30; waited=$$(( waited + 30 )); \
+	  done; \
+	  CORNER=$(FLAT_CORNER) MODE=$$mode OUT=$$out SDC=constraints/tupiza_mae.$$mode.sdc \
+	    LIBS="$(FLAT_LIBS)" SLICE_NETLIST=$(CHECK_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
+	    TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_STAGE=$(CHECK_TOP_STAGE) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    TOP_CLOCK_TREE=$(if $(filter 4_place,$(CHECK_TOP_STAGE)),0,1) \
+	    /usr/bin/time -f "%e s, %M kB" -o $$out/resources.txt \
+	    bash -c 'ulimit -v $(FLAT_MEMORY_GB)000000 && echo 1000 > /proc/self/oom_score_adj && exec $(STA) tests/flat_timing/flat.tcl' > $$out/sta.log 2>&1 || failed=1; \
+	  grep -q '^time:' $$out/summary.txt 2>/dev/null || { failed=1; tail -5 $$out/sta.log; }; \
+	  cat $$out/summary.txt; \
+	  echo "resources: $$(cat $$out/resources.txt | tail -1) ($$out)"; \
+	  ! grep -q '^$(FLAT_CORNER) .* WNS -' $$out/summary.txt || { failed=1; echo "FAIL flat timing $(FLAT_CORNER) $$mode: negative slack"; }; \
+	done; \
+	echo "each level's own timing:"; \
+	cat $(CHECK_SLICE_BUILD)/6_final.summary $(CHECK_SLICE_BUILD)/6_final_shift.summary 2>/dev/null | grep -i ' $(FLAT_CORNER_NAME): '; \
+	if [ -f $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE).summary ]; then grep -i ' $(FLAT_CORNER_NAME): ' $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE).summary; \
+	else echo "tupiza_mae $(CHECK_TOP_STAGE) slow, ideal clock, slices as black boxes:" \
+	  $$(grep -E '^(wns|tns) max' $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE).timing.rpt 2>/dev/null | tr '\n' ' '); fi; \
+	exit $$failed
