@@ -1,15 +1,15 @@
 # Reference and job file of one eqcheck run: gatesyn tools/equiv.tcl NAME VALUE ..
 #
-# Names: dir (the run's folder), top, files (a list of RTL files, one a line), netlist (a copy
-# inside a folder below dir), threads, budget (seconds), memory (GB), stages (a folder of
-# synthesize -stages or write_hints), and repeated: lib, macro (Liberty), param (NAME=VALUE of
-# the top), blackbox (module), remove_port (an output left out of both designs), hold
-# (NAME=VALUE, an input held constant) and clock.
+# Names: dir (the run's folder), top, netlist (a copy inside a folder below dir), files (a list
+# of RTL files, one a line) or golden (a netlist below dir in place of the RTL), threads,
+# budget (seconds), memory (GB), and repeated: lib, macro (Liberty), param (NAME=VALUE of the
+# top), blackbox (module), remove_port (an output left out of the reference), hold (NAME=VALUE,
+# an input held constant) and clock.
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so the
 # reference goes to dir/in and every path of the job is taken from the real path of dir.
 
-set options [dict create threads 1 budget 3600 memory 16 stages "" lib {} macro {} param {} blackbox {} \
-    remove_port {} hold {} clock {}]
+set options [dict create threads 1 budget 3600 memory 16 files "" golden "" lib {} macro {} param {} \
+    blackbox {} remove_port {} hold {} clock {}]
 foreach {name value} $argv {
     if {$name in {lib macro param blackbox remove_port hold clock}} {
         dict lappend options $name $value
@@ -17,14 +17,16 @@ foreach {name value} $argv {
         dict set options $name $value
     }
 }
-foreach name {dir top files netlist} {
+foreach name {dir top netlist} {
     if {![dict exists $options $name]} { error "equiv.tcl: '$name' is missing" }
+}
+if {([dict get $options files] eq "") == ([dict get $options golden] eq "")} {
+    error "equiv.tcl: give either 'files' or 'golden'"
 }
 if {![llength [dict get $options clock]]} { error "equiv.tcl: no clock is named" }
 set_thread_count [dict get $options threads]
 
-# real paths
-# The script can run no other program, so a folder's real path is where cd leads.
+# Real paths: the script can run no other program, so a folder's real path is where cd leads.
 proc real_path {path} {
     if {![file exists $path]} { error "equiv.tcl: no file $path" }
     if {[file type $path] eq "link"} { error "equiv.tcl: $path is a symbolic link" }
@@ -61,38 +63,55 @@ foreach file [concat [dict get $options lib] [dict get $options macro]] {
     lappend libraries [real_path $file]
 }
 
-# sources
-set sources {}
-set list [open [dict get $options files]]
-foreach line [split [read $list] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match "#*" $line]} { lappend sources [real_path $line] }
-}
-close $list
-set read_options [list -top [dict get $options top]]
-foreach value [dict get $options param] { lappend read_options -parameter $value }
-foreach module [dict get $options blackbox] { lappend read_options -blackbox $module }
-read_rtl {*}$read_options {*}$sources
-foreach port [dict get $options remove_port] { remove_ports $port }
+# RTL as a flat reference of word-level cells
+proc write_rtl_reference {} {
+    set sources {}
+    set list [open [dict get $::options files]]
+    foreach line [split [read $list] "\n"] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match "#*" $line]} { lappend sources [real_path $line] }
+    }
+    close $list
+    set read_options [list -top [dict get $::options top]]
+    foreach value [dict get $::options param] { lappend read_options -parameter $value }
+    foreach module [dict get $::options blackbox] { lappend read_options -blackbox $module }
+    read_rtl {*}$read_options {*}$sources
+    foreach port [dict get $::options remove_port] { remove_ports $port }
 
-# reference
-set reference $dir/in/reference.v
-set findings $dir/in/reference.findings
-write_reference -findings $findings $reference
-if {![file exists $reference]} { error "equiv.tcl: no reference was written" }
+    set reference $::dir/in/reference.v
+    set findings $::dir/in/reference.findings
+    write_reference -findings $findings $reference
+    if {![file exists $reference]} { error "equiv.tcl: no reference was written" }
 
-# An x, an undriven net or a full or parallel case of the RTL leaves values open, which the
-# netlist may fill in as it likes; only then may the reference's x take any value.
-set open_values {}
-set file [open $findings]
-foreach line [split [read $file] "\n"] {
-    set kind [lindex [split $line] 0]
-    if {$kind eq "stop"} { error "equiv.tcl: the reference stops: $line" }
-    if {$kind in {x undriven full_case parallel_case}} { lappend open_values $line }
+    # An x, an undriven net or a full or parallel case of the RTL leaves values open, which
+    # the netlist may fill in as it likes; only then may the reference's x take any value.
+    set open_values {}
+    set file [open $findings]
+    foreach line [split [read $file] "\n"] {
+        set kind [lindex [split $line] 0]
+        if {$kind eq "stop"} { error "equiv.tcl: the reference stops: $line" }
+        if {$kind in {x undriven full_case parallel_case}} { lappend open_values $line }
+    }
+    close $file
+    foreach line $open_values { puts "equiv.tcl: open value: $line" }
+    return [expr {[llength $open_values] ? "dont_care" : "free"}]
 }
-close $file
-foreach line $open_values { puts "equiv.tcl: open value: $line" }
-set golden_x [expr {[llength $open_values] ? "dont_care" : "free"}]
+
+# Against the RTL, registers may be joined, copied or recoded, and the reference's
+# controls are word-level cells. Against another netlist of the same registers, they pair
+# by name. Scan chains make the reset registers' outputs feed scan inputs, readers that the
+# synthesized netlist lacks although scan_en is held at 0, so the rule on new readers of
+# clocks and resets is off there, and glitches on them are not judged.
+if {[dict get $options golden] eq ""} {
+    set golden_x [write_rtl_reference]
+    set design1 {in/reference.v in/reference.v.boxes}
+    set design2 [list $netlist in/reference.v.boxes]
+    set claim [list "mode: replace" "golden_x: $golden_x" "coarse_cells: true"]
+} else {
+    set design1 [list [inside [dict get $options golden]]]
+    set design2 [list $netlist]
+    set claim [list "registers: paired" "control_rule: off"]
+}
 
 # job
 proc quoted {items} {
@@ -100,21 +119,16 @@ proc quoted {items} {
 }
 set job [open $dir/job.yaml w]
 puts $job "input_paths:"
-puts $job "  - [quoted {in/reference.v in/reference.v.boxes}]"
-puts $job "  - [quoted [list $netlist in/reference.v.boxes]]"
+puts $job "  - [quoted $design1]"
+puts $job "  - [quoted $design2]"
 puts $job "verilog_design1_top: '[dict get $options top]'"
 puts $job "verilog_design2_top: '[dict get $options top]'"
 puts $job "liberty_files: [quoted $libraries]"
-puts $job "mode: replace"
-puts $job "golden_x: $golden_x"
-puts $job "coarse_cells: true"
+foreach line $claim { puts $job $line }
 puts $job "clock: [quoted [dict get $options clock]]"
 if {[llength [dict get $options hold]]} {
     set pairs [lmap pair [dict get $options hold] { string map {= {: }} $pair }]
     puts $job "constants: {[join $pairs {, }]}"
-}
-if {[dict get $options stages] ne ""} {
-    puts $job "hints: [quoted [list [inside [dict get $options stages]]]]"
 }
 puts $job "report_json: 'report.json'"
 puts $job "log_file: 'check.log'"
@@ -122,4 +136,4 @@ puts $job "threads: [dict get $options threads]"
 puts $job "budget_wall_s: [dict get $options budget]"
 puts $job "budget_rss_gb: [dict get $options memory]"
 close $job
-puts "equiv.tcl: $dir/job.yaml written, golden_x $golden_x"
+puts "equiv.tcl: $dir/job.yaml written ([join $claim {, }])"

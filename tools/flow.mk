@@ -30,10 +30,11 @@ simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 EQUIV := $(PIN) eqcheck
 prove = $(EQUIV) --config $(1) > $(2) 2>&1
 
-# $(call equiv_job,DIR,TOP,FILELIST,NETLIST,MORE) writes the reference and job file into DIR,
-# with MORE as name value pairs of tools/equiv.tcl; the netlist lies in a folder below DIR.
+# $(call equiv_job,DIR,TOP,NETLIST,MORE) writes the reference and job file into DIR, with MORE
+# as name value pairs of tools/equiv.tcl (files FILELIST, or golden NETLIST); the netlists lie
+# in a folder below DIR.
 # $(call equiv_prove,DIR) runs that job, leaves the verdict in DIR/verdict and passes only on a proof.
 EQUIV_JOB := $(PIN) gatesyn
-equiv_job = $(EQUIV_JOB) tools/equiv.tcl dir $(1) top $(2) files $(3) netlist $(4) threads $(THREADS) $(5) \
+equiv_job = $(EQUIV_JOB) tools/equiv.tcl dir $(1) top $(2) netlist $(3) threads $(THREADS) $(4) \
 	> $(1)/job.log 2>&1 || { tail -20 $(1)/job.log; exit 1; }
 equiv_prove = tools/equiv_prove.sh $(1) $(EQUIV)
