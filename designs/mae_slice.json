@@ -6,6 +6,7 @@
     "rtl/mae_counter_cache.v",
     "rtl/mae_ghash.v",
     "rtl/mae_ghash_lane.v",
+    "rtl/mae_ghash_split.v",
     "rtl/mae_half_rate_buffer.v",
     "rtl/mae_hazard.v",
     "rtl/mae_keys.v",

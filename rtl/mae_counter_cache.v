@@ -1,13 +1,14 @@
 // Counter cache of a slice: 64 sets of four ways of 512-bit counter lines, in
 // four 64x28 tag SRAMs (one a way) and four 256x128 data SRAMs (one a quarter
-// line, row {set, way}). Requests are looked up in allocation order in two
+// line, row {set, way}). Requests are looked up in allocation order in three
 // stages. Stage one compares the four tags as they leave the tag SRAMs and
-// sets up the data SRAM address in the same cycle; stage two takes the line
-// from the data SRAMs or from the line register, which holds the last line
-// used, and increments the minor counter of a write there. A partial write
-// is looked up twice: first as a read, and again to increment once its old
-// sector is verified. A miss or a minor overflow rewinds the lookups, writes
-// the line register back and hands the SRAMs to the walker until it is done.
+// sets up the data SRAM address in the same cycle, stage two registers the
+// line as it leaves the data SRAMs, and stage three takes it, or the line
+// register, which holds the last line used, and increments the minor counter
+// of a write there. A partial write is looked up twice: first as a read, and
+// again to increment once its old sector is verified. A miss or a minor
+// overflow rewinds the lookups, writes the line register back and hands the
+// SRAMs to the walker until it is done.
 module mae_counter_cache (
   input  wire         clk,
   input  wire         reset,
@@ -69,6 +70,7 @@ module mae_counter_cache (
   input  wire         walker_dirty_set,
   input  wire         walker_dirty_clear,
   input  wire [7:0]   walker_dirty_row,
+  input  wire [5:0]   walker_dirty_probe,
   output wire [3:0]   dirty_ways
 );
 
@@ -136,7 +138,9 @@ module mae_counter_cache (
   reg        s1_write;
   reg        s1_commit;
   reg [1:0]  s1_status;
-  reg        s1_register_hit;
+  reg [18:0] s1_future_line;
+  reg        s1_future_valid;
+  reg        s1_busy;
   reg        s2_valid;
   reg [5:0]  s2_position;
   reg [4:0]  s2_tag;
@@ -147,6 +151,16 @@ module mae_counter_cache (
   reg [1:0]  s2_status;
   reg        s2_register_hit;
   reg [7:0]  s2_row;
+  reg        s3_valid;
+  reg [5:0]  s3_position;
+  reg [4:0]  s3_tag;
+  reg [18:0] s3_line;
+  reg [5:0]  s3_child;
+  reg        s3_write;
+  reg        s3_commit;
+  reg [1:0]  s3_status;
+  reg        s3_register_hit;
+  reg [7:0]  s3_row;
 
   // line register and its writeback buffer
   reg         line_valid;
@@ -161,38 +175,62 @@ module mae_counter_cache (
   reg [255:0] dirty;
 
   // result FIFO
-  wire [4:0]  result_fifo_tag [0:3];
-  wire        result_fifo_write [0:3];
-  wire [63:0] result_fifo_major [0:3];
-  wire [5:0]  result_fifo_minor [0:3];
-  wire [1:0]  result_fifo_status [0:3];
-  wire        result_fifo_failed [0:3];
-  wire        result_fifo_commit [0:3];
-  reg [2:0]  result_head;
-  reg [2:0]  result_tail;
-  wire [2:0] result_used = result_tail - result_head;
-  assign result_valid = (result_used != 3'd0);
-  assign result_tag = {1'b0, result_fifo_tag[result_head[1:0]]};
-  assign result_write = result_fifo_write[result_head[1:0]];
-  assign result_major = result_fifo_major[result_head[1:0]];
-  assign result_minor = result_fifo_minor[result_head[1:0]];
-  assign result_status = result_fifo_status[result_head[1:0]];
-  assign result_walk_failed = result_fifo_failed[result_head[1:0]];
-  assign result_commit = result_fifo_commit[result_head[1:0]];
+  wire [4:0]  result_fifo_tag [0:7];
+  wire        result_fifo_write [0:7];
+  wire [63:0] result_fifo_major [0:7];
+  wire [5:0]  result_fifo_minor [0:7];
+  wire [1:0]  result_fifo_status [0:7];
+  wire        result_fifo_failed [0:7];
+  wire        result_fifo_commit [0:7];
+  reg [3:0]  result_head;
+  reg [3:0]  result_tail;
+  // The oldest result waits in an output register, so that the dispatch
+  // starts from flops. It is refilled from the FIFO, or straight from the
+  // result of the cycle when the FIFO is empty, which then keeps no copy.
+  reg         out_valid;
+  reg  [4:0]  out_tag;
+  reg         out_write;
+  reg  [63:0] out_major;
+  reg  [5:0]  out_minor;
+  reg  [1:0]  out_status;
+  reg         out_failed;
+  reg         out_commit;
+  wire [3:0] result_stored = result_tail - result_head;
+  wire [3:0] result_used = result_stored + {3'd0, out_valid};
+  wire       result_empty = (result_stored == 4'd0);
+  assign result_valid = out_valid;
+  assign result_tag = {1'b0, out_tag};
+  assign result_write = out_write;
+  assign result_major = out_major;
+  assign result_minor = out_minor;
+  assign result_status = out_status;
+  assign result_walk_failed = out_failed;
+  assign result_commit = out_commit;
   wire result_pop = result_valid & result_ready;
+  wire out_load = ~out_valid | result_pop;
+  wire result_bypass = out_load & result_empty;
+  wire result_load;
 
   // issue
   wire [4:0]  issue_slot = queue_issue[4:0];
   wire [18:0] issue_line = queue_sector[issue_slot][24:6];
-  wire [18:0] future_line = s1_valid ? s1_line : (s2_valid ? s2_line : line_id);
-  wire        future_valid = s1_valid | s2_valid | line_valid;
-  wire        issue_register_hit = future_valid & (issue_line == future_line);
-  wire        line_change_busy = writeback_valid | (s1_valid & ~s1_register_hit) | (s2_valid & ~s2_register_hit);
-  wire [2:0]  in_flight = result_used + {2'd0, s1_valid} + {2'd0, s2_valid};
-  wire        room = (in_flight < 3'd4);
-  wire        stage1_miss;
-  wire        stage2_overflow;
-  wire        issue = (state == RUN) & (queue_issue != queue_tail) & room & ~stage1_miss & ~stage2_overflow & (issue_register_hit | ~line_change_busy);
+  wire [18:0] future_line = s1_valid ? s1_line : (s2_valid ? s2_line : (s3_valid ? s3_line : line_id));
+  wire        future_valid = s1_valid | s2_valid | s3_valid | line_valid;
+  wire        line_change_busy = writeback_valid | (s1_valid & ~s1_register_hit) | (s2_valid & ~s2_register_hit) | (s3_valid & ~s3_register_hit);
+  wire [3:0]  in_flight = result_used + {3'd0, s1_valid} + {3'd0, s2_valid} + {3'd0, s3_valid};
+  wire        room = (in_flight < 4'd8);
+  wire        queue_waiting = (state == RUN) & (queue_issue != queue_tail);
+  wire        stage1_fault;
+  wire        stage3_overflow;
+  // A lookup of another line issues even while the line register is about
+  // to change, so that the issue does not wait for the line compare. Stage
+  // one compares its line with the one that the line register will hold,
+  // as both were when it issued, and rewinds it to look it up again.
+  // Nor does it wait for a rewind in this cycle, which takes the lookup back
+  // out of stage one.
+  wire        issue = queue_waiting & room;
+  wire        s1_register_hit = s1_future_valid & (s1_line == s1_future_line);
+  wire        s1_conflict = ~s1_register_hit & s1_busy;
 
   // stage one: tag compare into the data SRAM address
   wire [111:0] tag_words;
@@ -206,19 +244,56 @@ module mae_counter_cache (
   endgenerate
   wire [1:0] hit_way = {way_hit[3] | way_hit[2], way_hit[3] | way_hit[1]};
   wire       any_hit = |way_hit;
-  wire       stage1_read = s1_valid & ~s1_register_hit & any_hit;
-  assign stage1_miss = s1_valid & ~s1_register_hit & ~any_hit;
-  wire       drain_write = writeback_valid & ~(s1_valid & ~s1_register_hit) & (state == RUN);
+  wire       stage1_lookup = s1_valid & ~s1_register_hit & ~s1_conflict;
+  wire       stage1_read = stage1_lookup & any_hit;
+  assign stage1_fault = s1_valid & ~s1_register_hit & (s1_conflict | ~any_hit);
+  // A miss starts the walk only once no older lookup is left but the one in
+  // stage three, which completes in the same cycle. With one in stage two it
+  // is only rewound and looked up again.
+  wire       stage1_miss = stage1_lookup & ~any_hit & ~s2_valid;
+  wire       drain_write = writeback_valid & ~stage1_lookup & (state == RUN);
 
-  // stage two: counter from the line
+  // stage two: the line leaves the data SRAMs into a register
   wire [511:0] sram_line;
-  wire [511:0] stage2_line = s2_register_hit ? line_data : sram_line;
-  wire [63:0]  stage2_major = stage2_line[63:0];
-  wire [383:0] stage2_minors = stage2_line[447:64];
-  wire [5:0]   stage2_minor = stage2_minors[6*s2_child +: 6];
-  assign stage2_overflow = s2_valid & s2_write & (stage2_minor == 6'd63);
-  wire stage2_done = s2_valid & ~stage2_overflow;
-  wire [1:0] result_slot = result_tail[1:0];
+  reg  [511:0] s3_sram_inverted;
+  wire         s3_sram_clock;
+  mae_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid & ~s2_register_hit),
+    .test_enable (test_enable),
+    .gated_clk   (s3_sram_clock)
+  );
+  always @(posedge s3_sram_clock) begin
+    s3_sram_inverted <= ~sram_line;
+  end
+
+  // The minor counter of a lookup is taken a stage early, in stage two, so
+  // that stage three starts from flops. Stage two sees its line as stage
+  // three will: in the SRAMs, in the line register, or in stage three's
+  // register when that lookup is loading a new line. The lookup in stage
+  // three changes another minor, since two lookups in flight never share a
+  // sector. The SRAMs' minor goes into a register of its own, with no logic
+  // behind the select.
+  wire [383:0] sram_minors = sram_line[447:64];
+  wire [383:0] line_minors = line_data[447:64];
+  wire [383:0] loading_minors = ~s3_sram_inverted[447:64];
+  wire [383:0] held_minors = (s3_valid & ~s3_register_hit) ? loading_minors : line_minors;
+  reg  [5:0]   s3_minor_sram;
+  reg  [5:0]   s3_minor_held;
+  always @(posedge clk) begin
+    s3_minor_sram <= sram_minors[6*s2_child +: 6];
+    s3_minor_held <= held_minors[6*s2_child +: 6];
+  end
+  wire [5:0]   s3_minor = s3_register_hit ? s3_minor_held : s3_minor_sram;
+
+  // stage three: counter from the line
+  wire [511:0] stage3_line = s3_register_hit ? line_data : ~s3_sram_inverted;
+  wire [63:0]  stage3_major = stage3_line[63:0];
+  wire [383:0] stage3_minors = stage3_line[447:64];
+  wire [5:0]   stage3_minor = s3_minor;
+  assign stage3_overflow = s3_valid & s3_write & (s3_minor == 6'd63);
+  wire stage3_done = s3_valid & ~stage3_overflow;
+  wire [2:0] result_slot = result_tail[2:0];
 
   // SRAM ports
   reg         tag_enable;
@@ -260,7 +335,7 @@ module mae_counter_cache (
       data_row = writeback_valid ? writeback_row : line_row;
       data_line = writeback_valid ? writeback_data : line_data;
     end else begin
-      tag_enable = issue;
+      tag_enable = queue_waiting;
       data_enable = stage1_read | drain_write;
       data_write = drain_write;
       if (drain_write) begin
@@ -306,8 +381,10 @@ module mae_counter_cache (
       queue_issue <= 6'd0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      result_head <= 3'd0;
-      result_tail <= 3'd0;
+      s3_valid <= 1'b0;
+      result_head <= 4'd0;
+      result_tail <= 4'd0;
+      out_valid <= 1'b0;
       walk_start <= 1'b0;
       pending_overflow <= 1'b0;
     end else begin
@@ -315,25 +392,31 @@ module mae_counter_cache (
       if (push_valid | commit_valid) begin
         queue_tail <= queue_tail + 6'd1;
       end
-      if (result_pop) begin
-        result_head <= result_head + 3'd1;
+      if (out_load & ~result_empty) begin
+        result_head <= result_head + 4'd1;
+      end
+      if (result_load & ~result_bypass) begin
+        result_tail <= result_tail + 4'd1;
+      end
+      if (out_load) begin
+        out_valid <= ~result_empty | result_load;
       end
 
-      // stage two completes
-      if (stage2_done) begin
+      // stage three completes
+      if (stage3_done) begin
         queue_commit <= queue_commit + 6'd1;
-        result_tail <= result_tail + 3'd1;
       end
 
-      // stage one moves on
-      s2_valid <= s1_valid & ~stage1_miss & ~stage2_overflow;
-      s1_valid <= issue;
+      // stages one and two move on
+      s3_valid <= s2_valid & ~stage3_overflow;
+      s2_valid <= s1_valid & ~stage1_fault & ~stage3_overflow;
+      s1_valid <= issue & ~stage1_fault & ~stage3_overflow;
       if (issue) begin
         queue_issue <= queue_issue + 6'd1;
       end
-      if (stage2_overflow) begin
-        queue_issue <= s2_position;
-      end else if (stage1_miss) begin
+      if (stage3_overflow) begin
+        queue_issue <= s3_position;
+      end else if (stage1_fault) begin
         queue_issue <= s1_position;
       end
 
@@ -346,13 +429,13 @@ module mae_counter_cache (
           end
         end
         RUN: begin
-          if (stage2_overflow | stage1_miss) begin
+          if (stage3_overflow | stage1_miss) begin
             state <= DRAIN;
-            pending_overflow <= stage2_overflow;
-            walk_overflow <= stage2_overflow;
-            walk_tag <= stage2_overflow ? s2_tag : s1_tag;
-            walk_sector <= stage2_overflow ? {s2_line, s2_child} : {s1_line, s1_child};
-            walk_row <= s2_register_hit ? line_row : s2_row;
+            pending_overflow <= stage3_overflow;
+            walk_overflow <= stage3_overflow;
+            walk_tag <= stage3_overflow ? s3_tag : s1_tag;
+            walk_sector <= stage3_overflow ? {s3_line, s3_child} : {s1_line, s1_child};
+            walk_row <= s3_register_hit ? line_row : s3_row;
           end
         end
         DRAIN: begin
@@ -371,7 +454,6 @@ module mae_counter_cache (
             if (walk_status != 2'd0) begin
               queue_commit <= queue_commit + 6'd1;
               queue_issue <= queue_issue + 6'd1;
-              result_tail <= result_tail + 3'd1;
             end
           end
         end
@@ -392,7 +474,9 @@ module mae_counter_cache (
     s1_write <= queue_write[issue_slot];
     s1_commit <= queue_commit_flag[issue_slot];
     s1_status <= queue_status[issue_slot];
-    s1_register_hit <= issue_register_hit;
+    s1_future_line <= future_line;
+    s1_future_valid <= future_valid;
+    s1_busy <= line_change_busy;
     s2_position <= s1_position;
     s2_tag <= s1_tag;
     s2_line <= s1_line;
@@ -402,6 +486,15 @@ module mae_counter_cache (
     s2_status <= s1_status;
     s2_register_hit <= s1_register_hit;
     s2_row <= s1_register_hit ? line_row : {s1_line[5:0], hit_way};
+    s3_position <= s2_position;
+    s3_tag <= s2_tag;
+    s3_line <= s2_line;
+    s3_child <= s2_child;
+    s3_write <= s2_write;
+    s3_commit <= s2_commit;
+    s3_status <= s2_status;
+    s3_register_hit <= s2_register_hit;
+    s3_row <= s2_row;
   end
 
   // results
@@ -411,19 +504,26 @@ module mae_counter_cache (
       walk_failed_hold <= 1'b0;
     end else if ((state == WALK) & walk_done & pending_overflow) begin
       walk_failed_hold <= walk_failed;
-    end else if (stage2_done) begin
+    end else if (stage3_done) begin
       walk_failed_hold <= 1'b0;
     end
   end
-  // The tail entry is written whenever stage two holds a lookup, so its
+  // The tail entry is written whenever stage three holds a lookup, so its
   // clock gate does not wait for the minor compare; only a completed lookup
-  // moves the tail on. The entry is free, since at most four lookups are in
+  // moves the tail on. The entry is free, since at most eight lookups are in
   // the stages and the FIFO.
   wire walk_result = (state == WALK) & walk_done & (walk_status != 2'd0);
-  wire result_load = stage2_done | walk_result;
+  assign result_load = stage3_done | walk_result;
+  wire [4:0]  in_tag = stage3_done ? s3_tag : walk_tag;
+  wire        in_write = stage3_done ? s3_write : queue_write[queue_commit[4:0]];
+  wire [63:0] in_major = stage3_done ? stage3_major : 64'd0;
+  wire [5:0]  in_minor = stage3_done ? stage3_minor : 6'd0;
+  wire [1:0]  in_status = stage3_done ? s3_status : walk_status;
+  wire        in_failed = stage3_done & walk_failed_hold;
+  wire        in_commit = stage3_done ? s3_commit : queue_commit_flag[queue_commit[4:0]];
 
   generate
-    for (q = 0; q < 4; q = q + 1) begin : g_result
+    for (q = 0; q < 8; q = q + 1) begin : g_result
       reg  [4:0]  tag_q;
       reg         write_q;
       reg  [63:0] major_q;
@@ -435,19 +535,19 @@ module mae_counter_cache (
 
       mae_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((s2_valid | walk_result) & (result_slot == q)),
+        .enable      ((s3_valid | walk_result) & (result_slot == q)),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
       );
 
       always @(posedge entry_clk) begin
-        tag_q <= stage2_done ? s2_tag : walk_tag;
-        write_q <= stage2_done ? s2_write : queue_write[queue_commit[4:0]];
-        major_q <= stage2_done ? stage2_major : 64'd0;
-        minor_q <= stage2_done ? stage2_minor : 6'd0;
-        status_q <= stage2_done ? s2_status : walk_status;
-        failed_q <= stage2_done & walk_failed_hold;
-        commit_q <= stage2_done ? s2_commit : queue_commit_flag[queue_commit[4:0]];
+        tag_q <= in_tag;
+        write_q <= in_write;
+        major_q <= in_major;
+        minor_q <= in_minor;
+        status_q <= in_status;
+        failed_q <= in_failed;
+        commit_q <= in_commit;
       end
 
       assign result_fifo_tag[q] = tag_q;
@@ -459,10 +559,24 @@ module mae_counter_cache (
       assign result_fifo_commit[q] = commit_q;
     end
   endgenerate
+  // output register
+  wire [2:0] result_first = result_head[2:0];
+  always @(posedge clk) begin
+    if (out_load) begin
+      out_tag <= result_empty ? in_tag : result_fifo_tag[result_first];
+      out_write <= result_empty ? in_write : result_fifo_write[result_first];
+      out_major <= result_empty ? in_major : result_fifo_major[result_first];
+      out_minor <= result_empty ? in_minor : result_fifo_minor[result_first];
+      out_status <= result_empty ? in_status : result_fifo_status[result_first];
+      out_failed <= result_empty ? in_failed : result_fifo_failed[result_first];
+      out_commit <= result_empty ? in_commit : result_fifo_commit[result_first];
+    end
+  end
+
   // A request answered by a failed walk counts as looked up as well.
   assign counted_valid = result_load;
-  assign counted_tag = s2_valid ? s2_tag : walk_tag;
-  assign counted_commit = s2_valid ? s2_commit : queue_commit_flag[queue_commit[4:0]];
+  assign counted_tag = s3_valid ? s3_tag : walk_tag;
+  assign counted_commit = s3_valid ? s3_commit : queue_commit_flag[queue_commit[4:0]];
 
   // line register control
   always @(posedge clk) begin
@@ -488,21 +602,21 @@ module mae_counter_cache (
           line_dirty <= 1'b0;
         end
       end
-      if (s2_valid & ~s2_register_hit & ~stage2_overflow) begin
+      if (s3_valid & ~s3_register_hit & ~stage3_overflow) begin
         line_valid <= 1'b1;
-        line_dirty <= s2_write;
+        line_dirty <= s3_write;
         if (line_valid & line_dirty) begin
           writeback_valid <= 1'b1;
         end
-      end else if (stage2_done & s2_write) begin
+      end else if (stage3_done & s3_write) begin
         line_dirty <= 1'b1;
       end
-      if (stage2_overflow) begin
-        line_valid <= ~s2_register_hit | line_valid;
-        if (~s2_register_hit & line_valid & line_dirty) begin
+      if (stage3_overflow) begin
+        line_valid <= ~s3_register_hit | line_valid;
+        if (~s3_register_hit & line_valid & line_dirty) begin
           writeback_valid <= 1'b1;
         end
-        if (~s2_register_hit) begin
+        if (~s3_register_hit) begin
           line_dirty <= 1'b0;
         end
       end
@@ -519,7 +633,7 @@ module mae_counter_cache (
   // drive their loads from an inverting output
   // A write reloads the line register even when its minor overflows, with the
   // line unchanged, so the gate does not wait for the minor compare.
-  wire line_load = s2_valid & (~s2_register_hit | s2_write);
+  wire line_load = s3_valid & (~s3_register_hit | s3_write);
   wire line_clock;
   mae_clock_gate u_line_gate (
     .clk         (clk),
@@ -530,25 +644,25 @@ module mae_counter_cache (
   reg [383:0] minors_next;
   integer c;
   always @(*) begin
-    minors_next = stage2_minors;
+    minors_next = stage3_minors;
     for (c = 0; c < 64; c = c + 1) begin
-      if (stage2_done & s2_write & (s2_child == c[5:0])) begin
-        minors_next[6*c +: 6] = stage2_minor + 6'd1;
+      if (stage3_done & s3_write & (s3_child == c[5:0])) begin
+        minors_next[6*c +: 6] = stage3_minor + 6'd1;
       end
     end
   end
   always @(posedge line_clock) begin
     if (line_load) begin
-      line_inverted <= ~{stage2_line[511:448], minors_next, stage2_major};
+      line_inverted <= ~{stage3_line[511:448], minors_next, stage3_major};
     end
-    if (s2_valid & ~s2_register_hit) begin
-      line_id <= s2_line;
-      line_row <= s2_row;
+    if (s3_valid & ~s3_register_hit) begin
+      line_id <= s3_line;
+      line_row <= s3_row;
     end
   end
 
   // writeback buffer behind a clock gate
-  wire writeback_load = s2_valid & ~s2_register_hit & line_valid & line_dirty;
+  wire writeback_load = s3_valid & ~s3_register_hit & line_valid & line_dirty;
   wire writeback_clock;
   mae_clock_gate u_writeback_gate (
     .clk         (clk),
@@ -562,6 +676,6 @@ module mae_counter_cache (
   end
 
   // dirty flags of the ways of the walker's set
-  assign dirty_ways = {dirty[{walker_tag_set, 2'd3}], dirty[{walker_tag_set, 2'd2}], dirty[{walker_tag_set, 2'd1}], dirty[{walker_tag_set, 2'd0}]};
+  assign dirty_ways = {dirty[{walker_dirty_probe, 2'd3}], dirty[{walker_dirty_probe, 2'd2}], dirty[{walker_dirty_probe, 2'd1}], dirty[{walker_dirty_probe, 2'd0}]};
 
 endmodule

@@ -1,5 +1,7 @@
-// GHASH pass engine: result = c0*h2 + c1*h + addend in GF(2^128), four
-// cycles after a pass is accepted. With two lanes both products run side by
+// GHASH pass engine: result = c0*h2 + c1*h + addend + pad in GF(2^128), four
+// cycles after a pass is accepted. Operands come as their 32-bit and subkeys
+// as their 16-bit Karatsuba pieces, and the two 64-bit addends are summed
+// beside the lanes. With two lanes both products run side by
 // side and a pass is taken every cycle. With one lane the second product
 // follows the first a cycle later, so a pass is taken every second cycle and
 // the sum of the first product and the addend waits one cycle for it.
@@ -13,11 +15,12 @@ module mae_ghash #(
 
   input  wire                 pass_valid,
   output wire                 pass_ready,
-  input  wire [127:0]         pass_c0,
-  input  wire [127:0]         pass_c1,
-  input  wire [127:0]         pass_h,
-  input  wire [127:0]         pass_h2,
+  input  wire [287:0]         pass_c0,
+  input  wire [287:0]         pass_c1,
+  input  wire [431:0]         pass_h,
+  input  wire [431:0]         pass_h2,
   input  wire [63:0]          pass_addend,
+  input  wire [63:0]          pass_pad,
   input  wire [TAG_WIDTH-1:0] pass_tag,
 
   output wire                 result_valid,
@@ -42,8 +45,8 @@ module mae_ghash #(
         .reset       (reset),
         .test_enable (test_enable),
         .in_valid    (pass_accept),
-        .a           (pass_c0),
-        .b           (pass_h2),
+        .a_pieces    (pass_c0),
+        .b_pieces    (pass_h2),
         .out_valid   (high_valid),
         .product     (high_product)
       );
@@ -53,8 +56,8 @@ module mae_ghash #(
         .reset       (reset),
         .test_enable (test_enable),
         .in_valid    (pass_accept),
-        .a           (pass_c1),
-        .b           (pass_h),
+        .a_pieces    (pass_c1),
+        .b_pieces    (pass_h),
         .out_valid   (low_valid),
         .product     (low_product)
       );
@@ -63,6 +66,7 @@ module mae_ghash #(
       reg                 side_valid1;
       reg                 side_valid2;
       reg [63:0]          addend1;
+      reg [63:0]          pad1;
       reg [63:0]          addend2;
       reg [63:0]          addend3;
       reg [TAG_WIDTH-1:0] tag1;
@@ -105,11 +109,12 @@ module mae_ghash #(
 
       always @(posedge side_clk1) begin
         addend1 <= pass_addend;
+        pad1 <= pass_pad;
         tag1 <= pass_tag;
       end
 
       always @(posedge side_clk2) begin
-        addend2 <= addend1;
+        addend2 <= addend1 ^ pad1;
         tag2 <= tag1;
       end
 
@@ -163,8 +168,8 @@ module mae_ghash #(
       // The second product of a pass enters the lane a cycle after the first.
       reg                 second;
       reg                 ready;
-      reg [127:0]         held_c1;
-      reg [127:0]         held_h;
+      reg [287:0]         held_c1;
+      reg [431:0]         held_h;
       wire                hold_clk;
 
       always @(posedge clk) begin
@@ -198,8 +203,8 @@ module mae_ghash #(
         .reset       (reset),
         .test_enable (test_enable),
         .in_valid    (pass_accept | second),
-        .a           (second ? held_c1 : pass_c0),
-        .b           (second ? held_h : pass_h2),
+        .a_pieces    (second ? held_c1 : pass_c0),
+        .b_pieces    (second ? held_h : pass_h2),
         .out_valid   (lane_valid),
         .product     (lane_product)
       );
@@ -210,6 +215,7 @@ module mae_ghash #(
       reg                 side_valid3;
       reg                 side_valid4;
       reg [63:0]          addend1;
+      reg [63:0]          pad1;
       reg [63:0]          addend2;
       reg [63:0]          addend3;
       reg [TAG_WIDTH-1:0] tag1;
@@ -256,11 +262,12 @@ module mae_ghash #(
 
       always @(posedge side_clk1) begin
         addend1 <= pass_addend;
+        pad1 <= pass_pad;
         tag1 <= pass_tag;
       end
 
       always @(posedge side_clk2) begin
-        addend2 <= addend1;
+        addend2 <= addend1 ^ pad1;
         tag2 <= tag1;
       end
 

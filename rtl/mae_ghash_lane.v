@@ -1,6 +1,9 @@
 // One GF(2^128) multiply a cycle, bit i holding the coefficient of x^i.
 // Four levels of Karatsuba split each operand into 8-bit pieces and their
-// sums, and stage one registers the 81 schoolbook 8x8 products. Stage two
+// sums, and stage one registers the 81 schoolbook 8x8 products. The first
+// operand arrives already split to its nine 32-bit pieces and the second, a
+// subkey, to its 27 16-bit pieces, so stage one is left with the last one or
+// two levels of sums. Stage two
 // recombines them into the 255-bit product, and stage three reduces it modulo
 // x^128 + x^7 + x^2 + x + 1. Each stage is clocked only when it holds a value.
 module mae_ghash_lane (
@@ -9,8 +12,8 @@ module mae_ghash_lane (
   input  wire         test_enable,
 
   input  wire         in_valid,
-  input  wire [127:0] a,
-  input  wire [127:0] b,
+  input  wire [287:0] a_pieces,
+  input  wire [431:0] b_pieces,
 
   output reg          out_valid,
   output reg  [127:0] product
@@ -69,41 +72,27 @@ module mae_ghash_lane (
   // Piece k uses digits k/27, k/9, k/3 and k at the 64, 32, 16 and 8-bit
   // levels, each digit choosing the low half (0), the high half (1) or their
   // sum (2).
-  wire [63:0]  a_level1 [0:2];
-  wire [63:0]  b_level1 [0:2];
   wire [31:0]  a_level2 [0:8];
-  wire [31:0]  b_level2 [0:8];
   wire [15:0]  a_level3 [0:26];
   wire [15:0]  b_level3 [0:26];
   wire [7:0]   a_level4 [0:80];
   wire [7:0]   b_level4 [0:80];
   wire [14:0]  piece [0:80];
 
-  assign a_level1[0] = a[63:0];
-  assign a_level1[1] = a[127:64];
-  assign a_level1[2] = a[63:0] ^ a[127:64];
-  assign b_level1[0] = b[63:0];
-  assign b_level1[1] = b[127:64];
-  assign b_level1[2] = b[63:0] ^ b[127:64];
-
   genvar g;
   generate
-    for (g = 0; g < 3; g = g + 1) begin : g_level2
-      assign a_level2[3 * g] = a_level1[g][31:0];
-      assign a_level2[3 * g + 1] = a_level1[g][63:32];
-      assign a_level2[3 * g + 2] = a_level1[g][31:0] ^ a_level1[g][63:32];
-      assign b_level2[3 * g] = b_level1[g][31:0];
-      assign b_level2[3 * g + 1] = b_level1[g][63:32];
-      assign b_level2[3 * g + 2] = b_level1[g][31:0] ^ b_level1[g][63:32];
+    for (g = 0; g < 9; g = g + 1) begin : g_level2
+      assign a_level2[g] = a_pieces[32*g +: 32];
     end
 
     for (g = 0; g < 9; g = g + 1) begin : g_level3
       assign a_level3[3 * g] = a_level2[g][15:0];
       assign a_level3[3 * g + 1] = a_level2[g][31:16];
       assign a_level3[3 * g + 2] = a_level2[g][15:0] ^ a_level2[g][31:16];
-      assign b_level3[3 * g] = b_level2[g][15:0];
-      assign b_level3[3 * g + 1] = b_level2[g][31:16];
-      assign b_level3[3 * g + 2] = b_level2[g][15:0] ^ b_level2[g][31:16];
+    end
+
+    for (g = 0; g < 27; g = g + 1) begin : g_level3b
+      assign b_level3[g] = b_pieces[16*g +: 16];
     end
 
     for (g = 0; g < 27; g = g + 1) begin : g_level4

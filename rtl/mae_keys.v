@@ -1,7 +1,10 @@
 // Key table: eight slots of the subkeys H and H^2. Each half of a slot has
 // its own clock gate, opened by a configuration write to it or by reset, so
 // the key registers need no enable. The read port returns a slot's keys one
-// cycle after its number, and slot 0, the tree key, is read without a mux.
+// cycle after its number, already split into the 16-bit Karatsuba pieces
+// that the lanes multiply, and slot 0, the tree key, is read without a mux.
+// The port reads two slots at once and takes one of them at the last step,
+// so that a late choice only passes one mux.
 module mae_keys (
   input  wire         clk,
   input  wire         reset,
@@ -15,9 +18,11 @@ module mae_keys (
   input  wire [127:0] cfg_data,
 
   // registered read port
-  input  wire [2:0]   read_slot,
-  output wire [127:0] read_h,
-  output wire [127:0] read_h2,
+  input  wire [2:0]   read_slot_a,
+  input  wire [2:0]   read_slot_b,
+  input  wire         read_take_b,
+  output wire [431:0] read_h,
+  output wire [431:0] read_h2,
 
   // tree key
   output wire [127:0] tree_h,
@@ -75,11 +80,44 @@ module mae_keys (
 
   // read port, held inverted, since the flops drive the lanes from an
   // inverting output
-  reg [127:0] read_h_inverted;
-  reg [127:0] read_h2_inverted;
+  wire [431:0] h_pieces_a;
+  wire [431:0] h2_pieces_a;
+  wire [431:0] h_pieces_b;
+  wire [431:0] h2_pieces_b;
+  reg  [431:0] read_h_inverted;
+  reg  [431:0] read_h2_inverted;
+
+  mae_ghash_split #(
+    .LEVELS (3)
+  ) u_h_split_a (
+    .value  (h[read_slot_a]),
+    .pieces (h_pieces_a)
+  );
+
+  mae_ghash_split #(
+    .LEVELS (3)
+  ) u_h2_split_a (
+    .value  (h2[read_slot_a]),
+    .pieces (h2_pieces_a)
+  );
+
+  mae_ghash_split #(
+    .LEVELS (3)
+  ) u_h_split_b (
+    .value  (h[read_slot_b]),
+    .pieces (h_pieces_b)
+  );
+
+  mae_ghash_split #(
+    .LEVELS (3)
+  ) u_h2_split_b (
+    .value  (h2[read_slot_b]),
+    .pieces (h2_pieces_b)
+  );
+
   always @(posedge clk) begin
-    read_h_inverted <= ~h[read_slot];
-    read_h2_inverted <= ~h2[read_slot];
+    read_h_inverted <= ~(read_take_b ? h_pieces_b : h_pieces_a);
+    read_h2_inverted <= ~(read_take_b ? h2_pieces_b : h2_pieces_a);
   end
   assign read_h = ~read_h_inverted;
   assign read_h2 = ~read_h2_inverted;

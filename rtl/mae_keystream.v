@@ -25,9 +25,7 @@ module mae_keystream #(
   input  wire [25:0]  read_issue_addr,
   input  wire [69:0]  read_issue_counter,
 
-  // keystream of the oldest unconsumed read; the read port of the places
-  // serves the reads while read_select is high, else the writes
-  input  wire         read_select,
+  // keystream of the oldest unconsumed read
   output wire         read_head_valid,
   output wire [255:0] read_head_keystream,
   output wire [63:0]  read_head_pad,
@@ -360,13 +358,19 @@ module mae_keystream #(
       read_ready <= (window_used != 0);
     end
   end
+  // The places of the oldest read and write are also held one-hot, to select
+  // the read ports' words without a decoder.
+  reg  [PLACES-1:0]     read_select;
+  reg  [PLACES-1:0]     write_select;
   always @(posedge clk) begin
     if (consume) begin
       read_place <= window_place[window_next];
       read_plain <= window_plain[window_next];
+      read_select <= {{(PLACES - 1){1'b0}}, 1'b1} << window_place[window_next];
     end else if (~read_ready) begin
       read_place <= window_place[window_head];
       read_plain <= window_plain[window_head];
+      read_select <= {{(PLACES - 1){1'b0}}, 1'b1} << window_place[window_head];
     end
   end
 
@@ -388,8 +392,10 @@ module mae_keystream #(
   always @(posedge clk) begin
     if (write_pop) begin
       write_first <= write_place[write_next];
+      write_select <= {{(PLACES - 1){1'b0}}, 1'b1} << write_place[write_next];
     end else if (~write_ready) begin
       write_first <= write_place[write_head];
+      write_select <= {{(PLACES - 1){1'b0}}, 1'b1} << write_place[write_head];
     end
   end
   wire                  read_free = consume & ~read_plain;
@@ -445,20 +451,35 @@ module mae_keystream #(
     end
   end
 
-  // read port of the places
-  wire [PLACE_BITS-1:0] port_place = read_select ? read_place : write_first;
-  reg  [319:0] port_word;
+  // read ports of the places, one for the oldest read and one for the
+  // oldest write, so that neither waits for the other's choice
+  reg  [319:0] read_word;
+  reg  [319:0] write_word;
   integer r;
   always @(*) begin
-    port_word = 320'd0;
+    read_word = 320'd0;
+    write_word = 320'd0;
     for (r = 0; r < PLACES; r = r + 1) begin
-      port_word = port_word | ({320{port_place == r[PLACE_BITS-1:0]}} & place_data[r*320 +: 320]);
+      read_word = read_word | ({320{read_select[r]}} & place_data[r*320 +: 320]);
+      write_word = write_word | ({320{write_select[r]}} & place_data[r*320 +: 320]);
     end
   end
 
-  assign read_head_valid = read_ready & (read_plain | filled[read_place]);
-  assign read_head_keystream = port_word[255:0];
-  assign read_head_pad = port_word[319:256];
+  // The oldest read's filled flag waits in a register too, so that its valid
+  // comes from flops; a keystream that arrives for it counts a cycle later.
+  reg read_filled;
+  always @(posedge clk) begin
+    if (consume) begin
+      read_filled <= filled[window_place[window_next]];
+    end else if (~read_ready) begin
+      read_filled <= filled[window_place[window_head]];
+    end else begin
+      read_filled <= filled[read_place];
+    end
+  end
+  assign read_head_valid = read_ready & (read_plain | read_filled);
+  assign read_head_keystream = read_word[255:0];
+  assign read_head_pad = read_word[319:256];
 
   // write requests
   wire write_accept = write_request_valid & write_request_ready;
@@ -481,9 +502,9 @@ module mae_keystream #(
     end
   end
 
-  assign write_response_valid = write_ready & filled[write_first] & ~read_select;
-  assign write_response_keystream = port_word[255:0];
-  assign write_response_pad = port_word[319:256];
+  assign write_response_valid = write_ready & filled[write_first];
+  assign write_response_keystream = write_word[255:0];
+  assign write_response_pad = write_word[319:256];
 
   // line requests
   wire line_free = line_used != LINE_FULL;

@@ -14,11 +14,13 @@ module mae_mc_if (
   input  wire [255:0] wreq_data,
 
   output wire         rdat_valid,
+  output reg          rdat_valid_copy,
   input  wire         rdat_ready,
   output wire [255:0] rdat_data,
   output wire         rdat_error,
-  output wire         rdat_valid_next,
-  output reg  [7:0]   rdat_select,
+  output wire [575:0] rdat_pieces,
+  output wire         rdat_waiting,
+  output reg  [15:0]  rdat_select,
 
   input  wire         trreq_valid,
   output wire         trreq_ready,
@@ -44,7 +46,7 @@ module mae_mc_if (
   output wire [255:0] mc_wreq_data,
 
   input  wire         mc_rdat_valid,
-  output wire         mc_rdat_ready,
+  output reg          mc_rdat_ready,
   input  wire [255:0] mc_rdat_data,
   input  wire         mc_rdat_error,
 
@@ -100,27 +102,104 @@ module mae_mc_if (
   );
 
   // read data
-  mae_skid_buffer #(
-    .WIDTH (257)
-  ) u_rdat (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (mc_rdat_valid),
-    .in_ready  (mc_rdat_ready),
-    .in_data   ({mc_rdat_error, mc_rdat_data}),
-    .out_valid (rdat_valid),
-    .out_ready (rdat_ready),
-    .out_data  ({rdat_error, rdat_data}),
-    .out_valid_next (rdat_valid_next)
-  );
+  // Beats enter through a plain register at the south edge, so that
+  // mc_rdat_valid reaches nothing but that register and the ready of the
+  // next cycle is decided from flops. Behind it are a spare place and the
+  // output register, which the lanes read. mc_rdat_ready promises a place to
+  // a beat taken now, so it counts every place in use and assumes that a beat
+  // came whenever it was high.
+  // The output register holds each half of the beat as the nine 32-bit
+  // Karatsuba pieces that the lanes multiply; four of them are the half's
+  // own words.
+  reg         arrive_valid;
+  reg [256:0] arrive_inverted;
+  reg         spare_valid;
+  reg [256:0] spare_inverted;
+  reg         out_valid;
+  reg         out_error_inverted;
+  reg [575:0] out_pieces_inverted;
 
-  // Copies of the read-data valid select the lane operands, each for an
-  // eighth of the bits.
+  wire       accept = mc_rdat_valid & mc_rdat_ready;
+  wire       pop = out_valid & rdat_ready;
+  wire       out_free = ~out_valid | pop;
+  wire [1:0] places = {1'b0, arrive_valid} + {1'b0, spare_valid} + {1'b0, out_valid};
+  wire [2:0] places_next = {1'b0, places} + {2'b00, mc_rdat_ready} - {2'b00, pop};
+  wire       arrive_hold = arrive_valid & spare_valid & ~out_free;
+  wire       spare_load = arrive_valid & (out_free == spare_valid);
+  assign rdat_waiting = spare_valid | arrive_valid;
+  wire       rdat_valid_next = (out_valid & ~pop) | rdat_waiting;
+
+  // control
   always @(posedge clk) begin
     if (reset) begin
-      rdat_select <= 8'd0;
+      mc_rdat_ready <= 1'b0;
+      arrive_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      out_valid <= 1'b0;
+      rdat_valid_copy <= 1'b0;
     end else begin
-      rdat_select <= {8{rdat_valid_next}};
+      mc_rdat_ready <= (places_next <= 3'd2);
+      arrive_valid <= accept | arrive_hold;
+      if (out_free) begin
+        out_valid <= spare_valid | arrive_valid;
+        rdat_valid_copy <= spare_valid | arrive_valid;
+        spare_valid <= spare_valid & arrive_valid;
+      end else if (arrive_valid) begin
+        spare_valid <= 1'b1;
+      end
+    end
+  end
+
+  // data, held inverted since the flops drive their loads from an inverting
+  // output
+  // The input register loads in every cycle unless all three places are
+  // full, when mc_rdat_ready is low.
+  wire [256:0] next_beat = ~(spare_valid ? spare_inverted : arrive_inverted);
+  wire [575:0] next_pieces;
+
+  mae_ghash_split u_low_split (
+    .value  (next_beat[127:0]),
+    .pieces (next_pieces[287:0])
+  );
+
+  mae_ghash_split u_high_split (
+    .value  (next_beat[255:128]),
+    .pieces (next_pieces[575:288])
+  );
+
+  always @(posedge clk) begin
+    if (~(arrive_valid & spare_valid & out_valid)) begin
+      arrive_inverted <= ~{mc_rdat_error, mc_rdat_data};
+    end
+    if (spare_load) begin
+      spare_inverted <= arrive_inverted;
+    end
+    if (out_free) begin
+      out_error_inverted <= ~next_beat[256];
+      out_pieces_inverted <= ~next_pieces;
+    end
+  end
+  assign rdat_valid = out_valid;
+  assign rdat_error = ~out_error_inverted;
+  assign rdat_pieces = ~out_pieces_inverted;
+
+  // words of the beat among the pieces
+  genvar half;
+  generate
+    for (half = 0; half < 2; half = half + 1) begin : g_words
+      assign rdat_data[128*half +: 64] = rdat_pieces[288*half +: 64];
+      assign rdat_data[128*half + 64 +: 64] = rdat_pieces[288*half + 96 +: 64];
+    end
+  endgenerate
+
+  // Copies of the read-data valid select the lane operands, each for a
+  // sixteenth of the bits. Another copy
+  // serves the read path's control.
+  always @(posedge clk) begin
+    if (reset) begin
+      rdat_select <= 16'd0;
+    end else begin
+      rdat_select <= {16{rdat_valid_next}};
     end
   end
 

@@ -54,21 +54,23 @@ module mae_read_path (
   output wire [2:0]   tag_read_slot,
   output wire [1:0]   tag_read_sub,
   input  wire [63:0]  tag_read_tag,
+  output wire [2:0]   tag_read_b_slot,
+  output wire [1:0]   tag_read_b_sub,
+  input  wire [63:0]  tag_read_b_tag,
   input  wire [7:0]   tag_slot_ready,
   input  wire [7:0]   tag_slot_error,
   output wire         tag_release_valid,
   output wire [2:0]   tag_release_slot,
 
-  // key of the next pass, and the key read for this cycle
-  output wire [2:0]   key_slot,
-  input  wire [2:0]   key_loaded,
+  // key of the next pass, with and without a pop in this cycle
+  output wire [2:0]   key_slot_stay,
+  output wire [2:0]   key_slot_pop,
 
   // lanes
   output wire         pass_valid,
   input  wire         pass_ready,
-  output wire [127:0] pass_c0,
-  output wire [127:0] pass_c1,
   output wire [63:0]  pass_addend,
+  output wire [63:0]  pass_pad,
   output wire [7:0]   pass_tag,
   input  wire         result_valid,
   input  wire [7:0]   result_tag,
@@ -171,6 +173,8 @@ module mae_read_path (
   wire [2:0] meta_key [0:31];
   wire [2:0] meta_slot [0:31];
   wire [1:0] meta_sub [0:31];
+  wire [2:0] meta_port [0:31];
+  wire [7:0] meta_id [0:31];
   reg [5:0] meta_head;
   reg [5:0] meta_tail;
   wire meta_room = (meta_tail - meta_head) < 6'd32;
@@ -232,6 +236,11 @@ module mae_read_path (
     end
   end
 
+  // A read's port and id are taken from its hazard entry as it issues.
+  wire [4:0] issue_entry = queue_tag[head_slot][4:0];
+  wire [2:0] issue_port = entry_port[3*issue_entry +: 3];
+  wire [7:0] issue_id = entry_id[8*issue_entry +: 8];
+
   genvar m;
   generate
     for (m = 0; m < 32; m = m + 1) begin : g_meta
@@ -240,6 +249,8 @@ module mae_read_path (
       reg  [2:0] key_q;
       reg  [2:0] slot_q;
       reg  [1:0] sub_q;
+      reg  [2:0] port_q;
+      reg  [7:0] id_q;
       wire       entry_clk;
 
       mae_clock_gate u_gate (
@@ -255,6 +266,8 @@ module mae_read_path (
         key_q <= queue_key[head_slot];
         slot_q <= queue_slot[head_slot];
         sub_q <= queue_sector[head_slot][1:0];
+        port_q <= issue_port;
+        id_q <= issue_id;
       end
 
       assign meta_kind[m] = kind_q;
@@ -262,20 +275,19 @@ module mae_read_path (
       assign meta_key[m] = key_q;
       assign meta_slot[m] = slot_q;
       assign meta_sub[m] = sub_q;
+      assign meta_port[m] = port_q;
+      assign meta_id[m] = id_q;
     end
   endgenerate
 
   // The head beat's fields wait in registers of their own, refilled from the
   // entry behind on a pop, so the lanes, the response queue and the merge
-  // buffer see no wide mux. Its port and id are looked up in the hazard
-  // table a cycle ahead.
+  // buffer see no wide mux.
   wire       pop;
   reg        head_valid;
   reg [2:0]  kind;
   reg [5:0]  tag;
-  reg [2:0]  head_key;
   reg [2:0]  slot;
-  reg [1:0]  sub;
   reg [2:0]  port;
   reg [7:0]  id;
   wire [4:0] head = meta_head[4:0];
@@ -294,41 +306,99 @@ module mae_read_path (
       head_valid <= first_exists;
     end
   end
+
   always @(posedge clk) begin
     if (pop) begin
       kind <= meta_kind[next];
       tag <= next_tag;
-      head_key <= meta_key[next];
       slot <= meta_slot[next];
-      sub <= meta_sub[next];
-      port <= entry_port[3*next_tag[4:0] +: 3];
-      id <= entry_id[8*next_tag[4:0] +: 8];
+      port <= meta_port[next];
+      id <= meta_id[next];
     end else if (~head_valid) begin
       kind <= meta_kind[head];
       tag <= first_tag;
-      head_key <= meta_key[head];
       slot <= meta_slot[head];
-      sub <= meta_sub[head];
-      port <= entry_port[3*first_tag[4:0] +: 3];
-      id <= entry_id[8*first_tag[4:0] +: 8];
+      port <= meta_port[head];
+      id <= meta_id[head];
     end
   end
 
   wire is_line = (kind == KIND_LINE_FIRST) | (kind == KIND_LINE_SECOND);
   wire is_read = (kind == KIND_READ);
   wire sink_ready = is_read ? response_space : merge_ready;
+  // The key slot, tag-block place and tag of the entry at the head of the
+  // order and of the one behind it wait in registers of their own, which
+  // follow the entries' writes at issue, so that the reads below start from
+  // flops.
+  reg  [2:0] first_key;
+  reg  [2:0] second_key;
+  reg  [2:0] first_slot;
+  reg  [2:0] second_slot;
+  reg  [1:0] first_sub;
+  reg  [1:0] second_sub;
+  wire [4:0] after = head + 5'd2;
+  wire [2:0] written_key = queue_key[head_slot];
+  wire [2:0] written_slot = queue_slot[head_slot];
+  wire [1:0] written_sub = queue_sector[head_slot][1:0];
+  wire       written_at_head = rreq_valid & (meta_tail[4:0] == head);
+  wire       written_at_next = rreq_valid & (meta_tail[4:0] == next);
+  wire       written_at_after = rreq_valid & (meta_tail[4:0] == after);
+  always @(posedge clk) begin
+    if (pop) begin
+      first_key <= written_at_next ? written_key : second_key;
+      first_slot <= written_at_next ? written_slot : second_slot;
+      first_sub <= written_at_next ? written_sub : second_sub;
+      second_key <= written_at_after ? written_key : meta_key[after];
+      second_slot <= written_at_after ? written_slot : meta_slot[after];
+      second_sub <= written_at_after ? written_sub : meta_sub[after];
+    end else begin
+      if (written_at_head) begin
+        first_key <= written_key;
+        first_slot <= written_slot;
+        first_sub <= written_sub;
+      end
+      if (written_at_next) begin
+        second_key <= written_key;
+        second_slot <= written_slot;
+        second_sub <= written_sub;
+      end
+    end
+  end
+
   // The key table is read a cycle ahead for the beat that will be at the
-  // head, so a beat of another key slot does not wait.
-  assign key_slot = pop ? meta_key[next] : (head_valid ? head_key : meta_key[head]);
-  wire key_ready = (key_loaded == head_key);
-  wire sector_go = rdat_valid & head_valid & ~is_line & read_head_valid & tag_slot_ready[slot] & pass_ready & sink_ready & key_ready;
+  // head, so a beat of another key slot does not wait. It reads the keys
+  // for both outcomes of this cycle's pop, and the pop picks one. A beat in
+  // the memory link's output register therefore always finds its keys
+  // loaded, and its pass does not check them.
+  assign key_slot_stay = first_key;
+  assign key_slot_pop = second_key;
+
+  // The head's tag-block place is known ready from a register, and its tag
+  // is read into one, both refreshed in every cycle for the entry that will
+  // be at the head; the tags of both candidates are read, and the pop picks
+  // one. A block that arrives while the beat waits counts a cycle
+  // later, and an entry written in this cycle counts as not ready. A place
+  // stays ready, and its tag unchanged, while the head holds it.
+  reg        tag_ready;
+  reg [63:0] head_tag;
+  always @(posedge clk) begin
+    if (pop) begin
+      tag_ready <= ~written_at_next & tag_slot_ready[second_slot];
+    end else begin
+      tag_ready <= ~written_at_head & tag_slot_ready[first_slot];
+    end
+    head_tag <= pop ? tag_read_b_tag : tag_read_tag;
+  end
+  wire sector_go = rdat_valid & head_valid & ~is_line & read_head_valid & tag_ready & pass_ready & sink_ready;
   wire line_go = rdat_valid & head_valid & is_line & read_head_valid;
   assign pop = sector_go | line_go;
 
   assign rdat_ready = pop;
   assign read_head_pop = pop;
-  assign tag_read_slot = slot;
-  assign tag_read_sub = sub;
+  assign tag_read_slot = first_slot;
+  assign tag_read_sub = first_sub;
+  assign tag_read_b_slot = second_slot;
+  assign tag_read_b_sub = second_sub;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -341,9 +411,8 @@ module mae_read_path (
   // pass
   wire beat_failed = rdat_error | tag_slot_error[slot];
   assign pass_valid = sector_go;
-  assign pass_c0 = rdat_data[127:0];
-  assign pass_c1 = rdat_data[255:128];
-  assign pass_addend = read_head_pad ^ tag_read_tag;
+  assign pass_addend = head_tag;
+  assign pass_pad = read_head_pad;
   assign pass_tag = is_read ? {2'b00, 3'b000, response_index} : {kind[1:0], tag};
   wire [255:0] plain = rdat_data ^ read_head_keystream;
 

@@ -111,11 +111,13 @@ module mae_slice #(
   wire [25:0]  wreq_addr;
   wire [255:0] wreq_data;
   wire         rdat_valid;
+  wire         rdat_valid_copy;
   wire         rdat_ready;
   wire [255:0] rdat_data;
   wire         rdat_error;
-  wire         rdat_valid_next;
-  wire [7:0]   rdat_select;
+  wire [575:0] rdat_pieces;
+  wire         rdat_waiting;
+  wire [15:0]  rdat_select;
   wire         trreq_valid;
   wire         trreq_ready;
   wire [22:0]  trreq_block;
@@ -138,10 +140,12 @@ module mae_slice #(
     .wreq_addr      (wreq_addr),
     .wreq_data      (wreq_data),
     .rdat_valid     (rdat_valid),
+    .rdat_valid_copy (rdat_valid_copy),
     .rdat_ready     (rdat_ready),
     .rdat_data      (rdat_data),
     .rdat_error     (rdat_error),
-    .rdat_valid_next (rdat_valid_next),
+    .rdat_pieces    (rdat_pieces),
+    .rdat_waiting   (rdat_waiting),
     .rdat_select    (rdat_select),
     .trreq_valid    (trreq_valid),
     .trreq_ready    (trreq_ready),
@@ -252,7 +256,6 @@ module mae_slice #(
     .read_issue_key           (read_issue_key),
     .read_issue_addr          (read_issue_addr),
     .read_issue_counter       (read_issue_counter),
-    .read_select              (rdat_valid),
     .read_head_valid          (read_head_valid),
     .read_head_keystream      (read_head_keystream),
     .read_head_pad            (read_head_pad),
@@ -290,20 +293,30 @@ module mae_slice #(
   wire         cfg_set;
   wire         cfg_index;
   wire [127:0] cfg_data;
-  wire [2:0]   read_key_slot;
-  wire [2:0]   write_key_slot;
-  wire [127:0] lane_h;
-  wire [127:0] lane_h2;
+  wire [2:0]   read_key_stay;
+  wire [2:0]   read_key_pop;
+  wire [2:0]   write_key_stay;
+  wire [2:0]   write_key_fire;
+  wire [431:0] lane_h;
+  wire [431:0] lane_h2;
   wire [127:0] tree_h;
   wire [127:0] tree_h2;
 
-  // One key port serves the lanes. A read beat in the input register has the
-  // lanes to itself, so the port reads the read path's slot when a beat will
-  // be there in the next cycle and the write path's slot otherwise.
+  // One key port serves the lanes. A read beat in the memory link's output
+  // register has the lanes to itself, so the port reads the read path's slot
+  // when a beat will be there in the next cycle and the write path's slot
+  // otherwise. Whether the head beat enters the lanes in this cycle, or the
+  // secondary pass does, is known late, so the port reads the slots for both
+  // cases and that event picks one. The two events never meet, since a beat
+  // in the output register holds the lanes from the secondary pass.
   reg  [2:0]   lane_key_loaded;
-  wire [2:0]   lane_key_slot = rdat_valid_next ? read_key_slot : write_key_slot;
+  wire         secondary_accept;
+  wire         lane_move = rdat_ready | secondary_accept;
+  wire [2:0]   lane_key_still = (rdat_valid | rdat_waiting) ? read_key_stay : write_key_stay;
+  wire [2:0]   lane_key_moved = rdat_valid ? (rdat_waiting ? read_key_pop : write_key_stay)
+                                           : (rdat_waiting ? read_key_stay : write_key_fire);
   always @(posedge clk) begin
-    lane_key_loaded <= lane_key_slot;
+    lane_key_loaded <= lane_move ? lane_key_moved : lane_key_still;
   end
 
   mae_keys u_keys (
@@ -315,7 +328,9 @@ module mae_slice #(
     .cfg_set     (cfg_set),
     .cfg_index   (cfg_index),
     .cfg_data    (cfg_data),
-    .read_slot   (lane_key_slot),
+    .read_slot_a (lane_key_still),
+    .read_slot_b (lane_key_moved),
+    .read_take_b (lane_move),
     .read_h      (lane_h),
     .read_h2     (lane_h2),
     .tree_h      (tree_h),
@@ -393,7 +408,6 @@ module mae_slice #(
   // tag-block buffer
   wire         tag_acquire_valid;
   wire [22:0]  tag_acquire_block;
-  wire         tag_acquire_ok;
   wire [2:0]   tag_acquire_slot;
   wire         tag_release_read;
   wire [2:0]   tag_release_read_slot;
@@ -404,6 +418,9 @@ module mae_slice #(
   wire [2:0]   tag_read_slot;
   wire [1:0]   tag_read_sub;
   wire [63:0]  tag_read_tag;
+  wire [2:0]   tag_read_b_slot;
+  wire [1:0]   tag_read_b_sub;
+  wire [63:0]  tag_read_b_tag;
   wire [7:0]   tag_slot_ready;
   wire [7:0]   tag_slot_error;
   wire         tag_update_valid;
@@ -416,7 +433,9 @@ module mae_slice #(
   wire [22:0]  walker_acquire_block;
   wire         stage_acquire_valid;
   wire [22:0]  stage_acquire_block;
-  assign tag_acquire_valid = walker_acquire ? tag_acquire_ok : stage_acquire_valid;
+  wire         tag_acquire_request_ok;
+  wire         tag_acquire_walker_ok;
+  assign tag_acquire_valid = walker_acquire ? tag_acquire_walker_ok : stage_acquire_valid;
   assign tag_acquire_block = walker_acquire ? walker_acquire_block : stage_acquire_block;
 
   mae_tag_buffer u_tag_buffer (
@@ -425,8 +444,11 @@ module mae_slice #(
     .test_enable     (scan_en),
     .acquire_valid   (tag_acquire_valid),
     .acquire_block   (tag_acquire_block),
+    .acquire_request_block (stage_acquire_block),
+    .acquire_walker_block  (walker_acquire_block),
     .acquire_request (~walker_acquire),
-    .acquire_ok      (tag_acquire_ok),
+    .acquire_request_ok (tag_acquire_request_ok),
+    .acquire_walker_ok  (tag_acquire_walker_ok),
     .acquire_slot    (tag_acquire_slot),
     .count_valid     (counted_valid & ~counted_commit),
     .count_slot      (entry_slot[3*counted_tag +: 3]),
@@ -436,10 +458,12 @@ module mae_slice #(
     .release_b_slot  (tag_release_write_slot),
     .release_c_valid (tag_release_dispatch),
     .release_c_slot  (tag_release_dispatch_slot),
-    .read_select     (rdat_valid & tag_slot_ready[tag_read_slot]),
     .read_slot       (tag_read_slot),
     .read_sub        (tag_read_sub),
     .read_tag        (tag_read_tag),
+    .read_b_slot     (tag_read_b_slot),
+    .read_b_sub      (tag_read_b_sub),
+    .read_b_tag      (tag_read_b_tag),
     .slot_ready      (tag_slot_ready),
     .slot_error      (tag_slot_error),
     .update_valid    (tag_update_valid),
@@ -511,7 +535,7 @@ module mae_slice #(
     .walker_acquire    (walker_acquire),
     .tag_acquire_valid (stage_acquire_valid),
     .tag_acquire_block (stage_acquire_block),
-    .tag_acquire_ok    (tag_acquire_ok),
+    .tag_acquire_ok    (tag_acquire_request_ok),
     .tag_acquire_slot  (tag_acquire_slot),
     .lookup_busy       (commit_valid),
     .lookup_push       (lookup_push),
@@ -571,6 +595,7 @@ module mae_slice #(
   wire         walker_dirty_set;
   wire         walker_dirty_clear;
   wire [7:0]   walker_dirty_row;
+  wire [5:0]   walker_dirty_probe;
   wire [3:0]   dirty_ways;
 
   mae_counter_cache u_counter_cache (
@@ -621,6 +646,7 @@ module mae_slice #(
     .walker_dirty_set   (walker_dirty_set),
     .walker_dirty_clear (walker_dirty_clear),
     .walker_dirty_row   (walker_dirty_row),
+    .walker_dirty_probe (walker_dirty_probe),
     .dirty_ways         (dirty_ways)
   );
 
@@ -683,6 +709,7 @@ module mae_slice #(
     .dirty_set           (walker_dirty_set),
     .dirty_clear         (walker_dirty_clear),
     .dirty_row           (walker_dirty_row),
+    .dirty_probe_set     (walker_dirty_probe),
     .dirty_ways          (dirty_ways),
     .fetch_valid         (fetch_valid),
     .fetch_ready         (fetch_ready),
@@ -717,7 +744,7 @@ module mae_slice #(
     .others_counted      (others_counted),
     .acquire_valid       (walker_acquire),
     .acquire_block       (walker_acquire_block),
-    .acquire_ok          (tag_acquire_ok),
+    .acquire_ok          (tag_acquire_walker_ok),
     .acquire_slot        (tag_acquire_slot),
     .child_valid         (child_valid),
     .child_ready         (child_ready),
@@ -819,9 +846,8 @@ module mae_slice #(
 
   // lanes, shared by the read path and the secondary pass register
   wire         primary_valid;
-  wire [127:0] primary_c0;
-  wire [127:0] primary_c1;
   wire [63:0]  primary_addend;
+  wire [63:0]  primary_pad;
   wire [7:0]   primary_tag;
   wire         secondary_valid;
   wire [127:0] secondary_c0;
@@ -832,20 +858,36 @@ module mae_slice #(
   wire         lane_result_valid;
   wire [7:0]   lane_result_tag;
   wire         lane_result_zero;
-  // The operand select is the input register's valid, so that it comes from a
-  // flop; a waiting read beat holds the lanes from the secondary source. The
-  // select has eight copies, each driving one eighth of the selected bits,
-  // and the keys come straight from the key port.
+  // The operand select is the memory link's output valid, so that it comes
+  // from a flop; a waiting read beat holds the lanes from the secondary
+  // source. The select has sixteen copies, each driving one sixteenth of the
+  // selected bits, and the keys come straight from the key port. A read
+  // beat comes already split into its Karatsuba pieces, and the secondary
+  // source is split here.
   wire         primary_select = rdat_valid;
-  wire         secondary_accept = secondary_valid & ~primary_select & lane_ready;
-  wire [327:0] primary_operands = {primary_c0, primary_c1, primary_addend, primary_tag};
-  wire [327:0] secondary_operands = {secondary_c0, secondary_c1, secondary_addend, secondary_tag};
-  wire [327:0] lane_operands;
+  assign secondary_accept = secondary_valid & ~primary_select & lane_ready;
+  wire [711:0] primary_operands = {rdat_pieces[287:0], rdat_pieces[575:288], primary_addend, primary_pad, primary_tag};
+  wire [287:0] secondary_c0_pieces;
+  wire [287:0] secondary_c1_pieces;
+
+  mae_ghash_split u_secondary_c0_split (
+    .value  (secondary_c0),
+    .pieces (secondary_c0_pieces)
+  );
+
+  mae_ghash_split u_secondary_c1_split (
+    .value  (secondary_c1),
+    .pieces (secondary_c1_pieces)
+  );
+
+  wire [711:0] secondary_operands = {secondary_c0_pieces, secondary_c1_pieces, secondary_addend, 64'd0, secondary_tag};
+  wire [711:0] lane_operands;
 
   genvar part;
   generate
     for (part = 0; part < 8; part = part + 1) begin : g_operand
-      assign lane_operands[41*part +: 41] = rdat_select[part] ? primary_operands[41*part +: 41] : secondary_operands[41*part +: 41];
+      assign lane_operands[89*part +: 45] = rdat_select[2*part] ? primary_operands[89*part +: 45] : secondary_operands[89*part +: 45];
+      assign lane_operands[89*part + 45 +: 44] = rdat_select[2*part+1] ? primary_operands[89*part + 45 +: 44] : secondary_operands[89*part + 45 +: 44];
     end
   endgenerate
 
@@ -858,16 +900,41 @@ module mae_slice #(
     .test_enable  (scan_en),
     .pass_valid   (primary_valid | (secondary_valid & ~primary_select)),
     .pass_ready   (lane_ready),
-    .pass_c0      (lane_operands[327:200]),
-    .pass_c1      (lane_operands[199:72]),
+    .pass_c0      (lane_operands[711:424]),
+    .pass_c1      (lane_operands[423:136]),
     .pass_h       (lane_h),
     .pass_h2      (lane_h2),
-    .pass_addend  (lane_operands[71:8]),
+    .pass_addend  (lane_operands[135:72]),
+    .pass_pad     (lane_operands[71:8]),
     .pass_tag     (lane_operands[7:0]),
     .result_valid (lane_result_valid),
     .result       (lane_result),
     .result_tag   (lane_result_tag),
     .result_zero  (lane_result_zero)
+  );
+
+  // Merges of zeros reach the merge buffer through a register stage, so that
+  // the dispatch's decision does not reach the buffer's SRAM pins.
+  wire         staged_merge_valid;
+  wire         staged_merge_ready;
+  wire [5:0]   staged_merge_row;
+  wire         staged_merge_force;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire         staged_merge_next;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  mae_skid_buffer #(
+    .WIDTH (7)
+  ) u_zero_merge (
+    .clk            (clk),
+    .reset          (reset),
+    .in_valid       (zero_merge_valid),
+    .in_ready       (zero_merge_ready),
+    .in_data        ({zero_merge_row, zero_merge_force}),
+    .out_valid      (staged_merge_valid),
+    .out_ready      (staged_merge_ready),
+    .out_data       ({staged_merge_row, staged_merge_force}),
+    .out_valid_next (staged_merge_next)
   );
 
   // merge buffer
@@ -899,10 +966,10 @@ module mae_slice #(
     .merge_a_row   (merge_row),
     .merge_a_plain (merge_plain),
     .merge_a_force (merge_force),
-    .merge_b_valid (zero_merge_valid),
-    .merge_b_ready (zero_merge_ready),
-    .merge_b_row   (zero_merge_row),
-    .merge_b_force (zero_merge_force),
+    .merge_b_valid (staged_merge_valid),
+    .merge_b_ready (staged_merge_ready),
+    .merge_b_row   (staged_merge_row),
+    .merge_b_force (staged_merge_force),
     .merged_valid  (merged_valid),
     .merged_row    (merged_row),
     .merged_zero   (merged_zero),
@@ -956,24 +1023,26 @@ module mae_slice #(
     .read_head_keystream    (read_head_keystream),
     .read_head_pad          (read_head_pad),
     .read_head_pop          (read_head_pop),
-    .rdat_valid             (rdat_valid),
+    .rdat_valid             (rdat_valid_copy),
     .rdat_ready             (rdat_ready),
     .rdat_data              (rdat_data),
     .rdat_error             (rdat_error),
     .tag_read_slot          (tag_read_slot),
     .tag_read_sub           (tag_read_sub),
     .tag_read_tag           (tag_read_tag),
+    .tag_read_b_slot        (tag_read_b_slot),
+    .tag_read_b_sub         (tag_read_b_sub),
+    .tag_read_b_tag         (tag_read_b_tag),
     .tag_slot_ready         (tag_slot_ready),
     .tag_slot_error         (tag_slot_error),
     .tag_release_valid      (tag_release_read),
     .tag_release_slot       (tag_release_read_slot),
-    .key_slot               (read_key_slot),
-    .key_loaded             (lane_key_loaded),
+    .key_slot_stay          (read_key_stay),
+    .key_slot_pop           (read_key_pop),
     .pass_valid             (primary_valid),
     .pass_ready             (lane_ready),
-    .pass_c0                (primary_c0),
-    .pass_c1                (primary_c1),
     .pass_addend            (primary_addend),
+    .pass_pad               (primary_pad),
     .pass_tag               (primary_tag),
     .result_valid           (lane_result_valid),
     .result_tag             (lane_result_tag),
@@ -1053,7 +1122,8 @@ module mae_slice #(
     .walker_write_ready (walker_write_ready),
     .walker_write_addr  (walker_write_addr),
     .walker_write_data  (walker_write_data),
-    .key_slot           (write_key_slot),
+    .key_slot_stay      (write_key_stay),
+    .key_slot_fire      (write_key_fire),
     .key_loaded         (lane_key_loaded),
     .pass_valid         (secondary_valid),
     .pass_accept        (secondary_accept),

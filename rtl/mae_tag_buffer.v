@@ -15,8 +15,11 @@ module mae_tag_buffer (
   // acquire a place for a tag block
   input  wire         acquire_valid,
   input  wire [22:0]  acquire_block,
+  input  wire [22:0]  acquire_request_block,
+  input  wire [22:0]  acquire_walker_block,
   input  wire         acquire_request,
-  output wire         acquire_ok,
+  output wire         acquire_request_ok,
+  output wire         acquire_walker_ok,
   output wire [2:0]   acquire_slot,
 
   // a request has read its counter
@@ -31,12 +34,13 @@ module mae_tag_buffer (
   input  wire         release_c_valid,
   input  wire [2:0]   release_c_slot,
 
-  // read a tag; the read port serves the read while read_select is high,
-  // else a write-back
-  input  wire         read_select,
+  // read two tags
   input  wire [2:0]   read_slot,
   input  wire [1:0]   read_sub,
   output wire [63:0]  read_tag,
+  input  wire [2:0]   read_b_slot,
+  input  wire [1:0]   read_b_sub,
+  output wire [63:0]  read_b_tag,
   output wire [7:0]   slot_ready,
   output wire [7:0]   slot_error,
 
@@ -74,11 +78,17 @@ module mae_tag_buffer (
 
   // hit; a block that arrived with an error is fetched again by the next
   // request that needs it, in another place
+  // The blocks of both acquirers are compared, and the choice of acquirer
+  // only picks a result, so that it does not wait in front of the compare.
   reg [7:0] hit;
+  reg [7:0] hit_request;
+  reg [7:0] hit_walker;
   integer i;
   always @(*) begin
     for (i = 0; i < 8; i = i + 1) begin
-      hit[i] = used[i] & ~error[i] & (block[i] == acquire_block);
+      hit_request[i] = used[i] & ~error[i] & (block[i] == acquire_request_block);
+      hit_walker[i] = used[i] & ~error[i] & (block[i] == acquire_walker_block);
+      hit[i] = acquire_request ? hit_request[i] : hit_walker[i];
     end
   end
   reg [2:0] hit_slot;
@@ -116,7 +126,20 @@ module mae_tag_buffer (
       end
     end
   end
-  wire [2:0] victim_slot = victim_pointer + victim_offset;
+  // The victim is chosen a cycle ahead, into a register, so that a request
+  // starts from flops. A place leaves the idle ones only when it is taken,
+  // so the victim is still idle unless it was taken in the cycle before, and
+  // a place that became idle counts a cycle later.
+  reg  [2:0] victim_slot;
+  reg        victim_valid;
+  always @(posedge clk) begin
+    if (reset) begin
+      victim_valid <= 1'b0;
+    end else begin
+      victim_valid <= |idle;
+    end
+    victim_slot <= victim_pointer + victim_offset;
+  end
   // Requests that have not read their counter wait behind an overflow walk
   // until it ends, so a place used only by such requests stays taken during
   // the walk. A new request therefore keeps at least one place free of
@@ -132,9 +155,24 @@ module mae_tag_buffer (
   wire two_clear = |(clear & (clear - 8'd1));
 
   wire any_hit = |hit;
-  wire any_idle = |idle;
+  wire any_idle = victim_valid & ~taken[victim_slot];
   assign acquire_slot = any_hit ? hit_slot : victim_slot;
-  assign acquire_ok = (any_hit | any_idle) & (~acquire_request | two_clear | ~clear[acquire_slot]);
+  wire acquire_ok = (any_hit | any_idle) & (~acquire_request | two_clear | ~clear[acquire_slot]);
+  // Each acquirer also gets its answer from its own compare alone, so that
+  // the choice between them reaches neither.
+  reg [2:0] request_hit_slot;
+  integer x;
+  always @(*) begin
+    request_hit_slot = 3'd0;
+    for (x = 7; x >= 0; x = x - 1) begin
+      if (hit_request[x]) begin
+        request_hit_slot = x[2:0];
+      end
+    end
+  end
+  wire [2:0] request_slot = (|hit_request) ? request_hit_slot : victim_slot;
+  assign acquire_request_ok = ((|hit_request) | any_idle) & (two_clear | ~clear[request_slot]);
+  assign acquire_walker_ok = (|hit_walker) | any_idle;
   wire acquire_take = acquire_valid & acquire_ok;
   wire acquire_miss = acquire_take & ~any_hit;
 
@@ -159,7 +197,7 @@ module mae_tag_buffer (
       end
     end
   end
-  assign twreq_valid = (|writeback) & ~read_select;
+  assign twreq_valid = |writeback;
   assign twreq_block = writeback_block[writeback_slot];
   wire writeback_done = twreq_valid & twreq_ready;
 
@@ -173,7 +211,7 @@ module mae_tag_buffer (
   integer q;
   always @(*) begin
     for (q = 0; q < 8; q = q + 1) begin
-      leaving[q] = writeback[q] & (writeback_block[q] == acquire_block);
+      leaving[q] = writeback[q] & (acquire_request ? (writeback_block[q] == acquire_request_block) : (writeback_block[q] == acquire_walker_block));
     end
   end
   reg [2:0] leaving_place;
@@ -382,11 +420,10 @@ module mae_tag_buffer (
     end
   endgenerate
 
-  // read port, shared by the tag reads and the write-backs
-  wire [2:0]   port_slot = read_select ? read_slot : writeback_slot;
-  wire [255:0] port_block = place_data[256*port_slot +: 256];
-  assign read_tag = port_block[64*read_sub +: 64];
-  assign twreq_data = port_block;
+  // read ports of the tag reads and the write-backs
+  assign read_tag = place_data[256*read_slot + 64*read_sub +: 64];
+  assign read_b_tag = place_data[256*read_b_slot + 64*read_b_sub +: 64];
+  assign twreq_data = place_data[256*writeback_slot +: 256];
   assign slot_ready = ready;
   assign slot_error = error;
 

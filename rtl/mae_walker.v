@@ -37,6 +37,7 @@ module mae_walker (
   output reg          dirty_set,
   output reg          dirty_clear,
   output reg  [7:0]   dirty_row,
+  output wire [5:0]   dirty_probe_set,
   input  wire [3:0]   dirty_ways,
 
   // line fetches and their beats
@@ -142,6 +143,14 @@ module mae_walker (
   localparam CHILD_WAIT = 6'd45;
   localparam FINISH = 6'd46;
   localparam RETAG_TAKE = 6'd47;
+  localparam VICTIM_RANK = 6'd48;
+  localparam EVICT_PARENT_TAKE = 6'd49;
+  localparam SIBLING_END_TAKE = 6'd50;
+  localparam OVERFLOW_TAKE = 6'd51;
+  localparam COUNTER_HOLD = 6'd52;
+  localparam FIND_HOLD = 6'd53;
+  localparam EVICT_PARENT_HOLD = 6'd54;
+  localparam SIBLING_TAKE = 6'd55;
 
   reg [5:0]   state;
   reg         calc_verify;
@@ -156,6 +165,11 @@ module mae_walker (
   reg [69:0]  counter;
   reg [20:1]  line_bits;
   reg         beat_failed;
+  reg         tag_mismatch;
+  reg [18:0]  index;
+  reg [3:0]   found_hits;
+  reg         parent_found;
+  reg [63:0]  parent_major;
   reg         line_zero;
   reg         line_written;
   reg [63:0]  root [0:1];
@@ -181,6 +195,7 @@ module mae_walker (
   reg         scan_valid;
   reg [5:0]   scan_position;
   reg [6:0]   found_count;
+  reg [3:0]   found_dirty;
   reg [1:0]   found_way;
 
   // overflow walk of the victim's parent over its other child lines
@@ -248,7 +263,10 @@ module mae_walker (
   /* verilator lint_on UNUSEDSIGNAL */
 
   // the line being installed and its parent
-  wire [18:0] index = path_index(sector[24:6], level);
+  // The line's index in its level is held in a register, set together with
+  // the sector and the level, so the SRAM addresses start from flops.
+  wire [1:0]  down_level = level - 2'd1;
+  wire [18:0] down_path = path_index(sector[24:6], down_level);
   wire [1:0]  up_level = level + 2'd1;
   wire [18:0] up_path = path_index(sector[24:6], up_level);
   wire [5:0]  up_index = up_path[5:0];
@@ -260,7 +278,6 @@ module mae_walker (
   wire [27:0] word2 = tag_read_data[83:56];
   wire [27:0] word3 = tag_read_data[111:84];
   wire [3:0]  probe_hit = {word3[27:12] == index_key, word2[27:12] == index_key, word1[27:12] == index_key, word0[27:12] == index_key};
-  wire [1:0]  probe_way = first_way(probe_hit);
 
   // registered copy of a probed set
   reg  [27:5]  held_word [0:3];
@@ -300,13 +317,18 @@ module mae_walker (
   wire [3:0] choice_clear = way_valid & ~way_leaf & ~way_pinned & ~way_ancestor;
   wire [3:0] clear_low = choice_clear & way_low;
   wire [3:0] clear_middle = choice_clear & way_middle;
-  wire [3:0] choice_branch = (|clear_low) ? clear_low : ((|clear_middle) ? clear_middle : choice_clear);
-  wire [3:0] choice = (|choice_free) ? choice_free : ((|choice_clean) ? choice_clean : choice_dirty);
-  wire       choice_leaf = |(choice_free | choice_dirty);
-  wire [1:0] choice_way = first_way(choice);
-  wire [27:5] choice_word = held_word[choice_way];
-  wire [1:0] branch_way = first_way(choice_branch);
-  wire [27:5] branch_word = held_word[branch_way];
+  wire [3:0] rank_branch = (|clear_low) ? clear_low : ((|clear_middle) ? clear_middle : choice_clear);
+  wire [3:0] rank_choice = (|choice_free) ? choice_free : ((|choice_clean) ? choice_clean : choice_dirty);
+
+  // The ranking and the chosen ways' words are registered a cycle before
+  // the choice is taken.
+  wire [1:0] rank_way = first_way(rank_choice);
+  wire [1:0] rank_branch_way = first_way(rank_branch);
+  reg        choice_leaf;
+  reg  [1:0] choice_way;
+  reg  [27:5] choice_word;
+  reg  [27:5] branch_word;
+  reg        choice_dirty_way;
 
   // The descendants' walk reads the sets of the node's children one a
   // cycle, from the cursor's position on, and compares each set as it
@@ -333,15 +355,19 @@ module mae_walker (
   wire [7:0]  victim_up_row = {victim_up_index[5:0], parent_way};
 
   // counters in a parent line
-  wire [383:0] read_minors = data_read_line[447:64];
-  wire [63:0]  read_major = data_read_line[63:0];
-  // one read of a minor serves the line being installed, the victim and a
-  // sibling, each in its own state
-  wire [5:0]   minor_position = (state == COUNTER_TAKE) ? index[5:0] : ((state == SIBLING_CHECK) ? sibling : victim_index[5:0]);
-  wire [5:0]   read_minor = read_minors[6*minor_position +: 6];
-  wire [5:0]   child_minor = read_minor;
-  wire [5:0]   victim_minor = read_minor;
-  wire [5:0]   sibling_minor = read_minor;
+  // A parent line that is changed or compared is first taken into the line
+  // buffer, so that no data SRAM output reaches an SRAM input or the state
+  // in the cycle it leaves the SRAM. Only a sibling's counter and the major
+  // of a retag are taken straight into the counter register.
+  wire [383:0] held_minors = line_buffer[447:64];
+  wire [63:0]  held_major = line_buffer[63:0];
+  // one read of a held minor serves the line being installed and the
+  // victim, each in its own state
+  wire [5:0]   minor_position = (state == COUNTER_TAKE) ? index[5:0] : victim_index[5:0];
+  wire [5:0]   held_minor = held_minors[6*minor_position +: 6];
+  wire [5:0]   child_minor = held_minor;
+  wire [5:0]   sibling_minor = held_minors[6*sibling +: 6];
+  wire [5:0]   victim_minor = held_minor;
   wire         parent_overflow = victim_dirty & (victim_minor == 6'd63);
 
   // A write-back bumps the victim's minor in the parent line and keeps the
@@ -349,7 +375,7 @@ module mae_walker (
   // but for the victim's, which is 1 after a walk of the parent.
   wire         keep_minors = (state == EVICT_PARENT_UPDATE);
   wire [5:0]   written_minor = keep_minors ? (victim_minor + 6'd1) : {5'd0, state == SIBLING_END_WRITE};
-  wire [63:0]  next_major = read_major + 64'd1;
+  wire [63:0]  next_major = held_major + 64'd1;
   reg  [383:0] written_minors;
   integer c;
   always @(*) begin
@@ -357,11 +383,11 @@ module mae_walker (
       if (victim_index[5:0] == c[5:0]) begin
         written_minors[6*c +: 6] = written_minor;
       end else begin
-        written_minors[6*c +: 6] = read_minors[6*c +: 6] & {6{keep_minors}};
+        written_minors[6*c +: 6] = held_minors[6*c +: 6] & {6{keep_minors}};
       end
     end
   end
-  wire [511:0] written_line = {data_read_line[511:448], written_minors, keep_minors ? read_major : next_major};
+  wire [511:0] written_line = {line_buffer[511:448], written_minors, keep_minors ? held_major : next_major};
 
   // the parent's child lines, of the victim's level
   wire [15:0] sibling_key = {1'b1, victim_level, victim_up_index};
@@ -394,7 +420,9 @@ module mae_walker (
   reg        mark;
   reg        mark_before;
   wire [383:0] old_minors = line_buffer[447:64];
-  wire [5:0]   old_minor = old_minors[6*child[5:0] +: 6];
+  // A child's old minor is taken into a register while its tag-block place
+  // is acquired, so the dispatch starts from flops.
+  reg  [5:0]   old_minor;
   assign line_valid = mark;
   assign line_index = walk_entry;
   // The two states that drive the dispatch and the tag-block buffer have
@@ -410,6 +438,25 @@ module mae_walker (
   assign child_slot = held_slot;
   assign child_old_counter = {line_buffer[63:0], old_minor};
   assign child_new_counter = counter;
+
+  // The children in flight are counted from both neighbours of the count,
+  // so that the late issue handshake only picks one.
+  wire       child_issued = child_valid & child_ready;
+  wire [5:0] outstanding_up = outstanding + 6'd1;
+  wire [5:0] outstanding_down = outstanding - 6'd1;
+  reg  [5:0] outstanding_next;
+  always @(*) begin
+    case ({child_issued, child_done_valid})
+      2'b10: outstanding_next = outstanding_up;
+      2'b01: outstanding_next = outstanding_down;
+      default: outstanding_next = outstanding;
+    endcase
+  end
+
+  // The dirty flags of a set are read for the victim's set, or while
+  // clearing for the set just compared, from flops; those of a descendant
+  // found are kept with it.
+  assign dirty_probe_set = clearing ? scan_position : index[5:0];
 
   // zero counter at the root
   wire [63:0] root_value = root[sector[24]];
@@ -476,10 +523,6 @@ module mae_walker (
         dirty_row = {sibling, sibling_way};
       end
       SIBLING_END_READ: begin
-        data_enable = 1'b1;
-        data_row = victim_up_row;
-      end
-      RETAG: begin
         data_enable = 1'b1;
         data_row = victim_up_row;
       end
@@ -565,7 +608,7 @@ module mae_walker (
   // The low bits of the tag words are spare, and only the set bits of the
   // parent's index address the tag SRAMs.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire unused = &{1'b0, word0[4:0], word1[4:0], word2[4:0], word3[4:0], choice[3], choice_word[11:5],
+  wire unused = &{1'b0, word0[4:0], word1[4:0], word2[4:0], word3[4:0], rank_choice[3], choice_word[11:5],
                   branch_word[27], branch_word[24:19], branch_word[11:5], install_parent_word[4:0], up_path[18:6], walk_sector[5:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -600,7 +643,7 @@ module mae_walker (
       walk_done <= 1'b0;
       mark <= 1'b0;
       mark_before <= mark;
-      outstanding <= outstanding + {5'd0, child_valid & child_ready} - {5'd0, child_done_valid};
+      outstanding <= outstanding_next;
       if (child_done_valid & child_done_failed) begin
         walk_failed <= 1'b1;
       end
@@ -608,6 +651,7 @@ module mae_walker (
         IDLE: begin
           if (walk_start) begin
             sector <= walk_sector[24:6];
+            index <= path_index(walk_sector[24:6], walk_overflow ? level : 2'd1);
             overflow_row <= walk_row;
             walk_status <= 2'd0;
             walk_failed <= 1'b0;
@@ -625,17 +669,23 @@ module mae_walker (
 
         // find the first cached ancestor
         FIND_READ: begin
+          state <= FIND_HOLD;
+        end
+        FIND_HOLD: begin
+          found_hits <= probe_hit;
           state <= FIND_CHECK;
         end
         FIND_CHECK: begin
-          if (|probe_hit) begin
-            parent_row <= {index[5:0], probe_way};
-            level <= level - 2'd1;
+          if (|found_hits) begin
+            parent_row <= {index[5:0], first_way(found_hits)};
+            level <= down_level;
+            index <= down_path;
             state <= VICTIM_READ;
           end else if (level == 2'd3) begin
             state <= VICTIM_READ;
           end else begin
-            level <= level + 2'd1;
+            level <= up_level;
+            index <= up_path;
             state <= FIND_READ;
           end
         end
@@ -650,13 +700,21 @@ module mae_walker (
           held_word[2] <= word2[27:5];
           held_word[3] <= word3[27:5];
           probe_dirty <= dirty_ways;
+          state <= VICTIM_RANK;
+        end
+        VICTIM_RANK: begin
+          choice_leaf <= |(choice_free | choice_dirty);
+          choice_way <= rank_way;
+          choice_word <= held_word[rank_way];
+          branch_word <= held_word[rank_branch_way];
+          choice_dirty_way <= probe_dirty[rank_way];
           state <= VICTIM_CHOOSE;
         end
         VICTIM_CHOOSE: begin
           victim_way <= choice_way;
           victim_level <= choice_word[26:25];
           victim_index <= {choice_word[24:12], index[5:0]};
-          victim_dirty <= probe_dirty[choice_way];
+          victim_dirty <= choice_dirty_way;
           if (~choice_leaf) begin
             clearing <= 1'b1;
             clear_level <= branch_word[26:25];
@@ -680,7 +738,7 @@ module mae_walker (
           end else if (~choice_word[27]) begin
             state <= COUNTER_READ;
           end else if (choice_word[26:25] == 2'd3) begin
-            state <= probe_dirty[choice_way] ? EVICT_LINE_READ : EVICT_INVALIDATE;
+            state <= choice_dirty_way ? EVICT_LINE_READ : EVICT_INVALIDATE;
           end else begin
             state <= EVICT_PARENT_READ;
           end
@@ -704,6 +762,7 @@ module mae_walker (
               default: cursor[23:18] <= scan_position;
             endcase
             found_way <= below_way;
+            found_dirty <= dirty_ways;
             found_count <= tag_read_data[28*below_way+5 +: 7];
             state <= CLEAR_FOUND;
           end else if (node_empty | scan_last) begin
@@ -720,7 +779,7 @@ module mae_walker (
           victim_way <= found_way;
           victim_level <= below_level;
           victim_index <= below_path;
-          victim_dirty <= dirty_ways[found_way];
+          victim_dirty <= found_dirty[found_way];
           if (found_count == 7'd0) begin
             state <= EVICT_PARENT_READ;
           end else begin
@@ -756,12 +815,16 @@ module mae_walker (
 
         // take the victim out of its parent
         EVICT_PARENT_READ: begin
+          state <= EVICT_PARENT_HOLD;
+        end
+        EVICT_PARENT_HOLD: begin
+          parent_found <= |victim_up_hit;
+          parent_way <= victim_up_way;
+          parent_word <= tag_read_data[28*victim_up_way+5 +: 23];
           state <= EVICT_PARENT_CHECK;
         end
         EVICT_PARENT_CHECK: begin
-          parent_way <= victim_up_way;
-          parent_word <= tag_read_data[28*victim_up_way+5 +: 23];
-          if (~(|victim_up_hit)) begin
+          if (~parent_found) begin
             walk_status <= 2'd1;
             state <= FINISH;
           end else begin
@@ -769,10 +832,14 @@ module mae_walker (
           end
         end
         EVICT_PARENT_LINE: begin
+          state <= EVICT_PARENT_TAKE;
+        end
+        EVICT_PARENT_TAKE: begin
+          line_buffer <= data_read_line;
           state <= EVICT_PARENT_UPDATE;
         end
         EVICT_PARENT_UPDATE: begin
-          counter <= {read_major, victim_minor + 6'd1};
+          counter <= {held_major, victim_minor + 6'd1};
           sibling <= 6'd0;
           if (parent_overflow) begin
             siblings <= 1'b1;
@@ -786,12 +853,17 @@ module mae_walker (
         // any other is fetched, verified and written back under
         // {major + 1, 0}.
         SIBLING_READ: begin
-          state <= (sibling == victim_index[5:0]) ? SIBLING_NEXT : SIBLING_CHECK;
+          state <= (sibling == victim_index[5:0]) ? SIBLING_NEXT : SIBLING_TAKE;
         end
-        SIBLING_CHECK: begin
+        SIBLING_TAKE: begin
           sibling_hit <= |sibling_hits;
           sibling_way <= first_way(sibling_hits);
-          counter <= {read_major, sibling_minor};
+          line_buffer <= data_read_line;
+          state <= SIBLING_CHECK;
+        end
+        SIBLING_CHECK: begin
+          counter <= {held_major, sibling_minor};
+          parent_major <= held_major;
           line_bits <= line_bits_of(victim_level, {victim_up_index, sibling});
           line_buffer <= 512'd0;
           state <= SIBLING_DECIDE;
@@ -811,6 +883,10 @@ module mae_walker (
           state <= (sibling == 6'd63) ? SIBLING_END_READ : SIBLING_READ;
         end
         SIBLING_END_READ: begin
+          state <= SIBLING_END_TAKE;
+        end
+        SIBLING_END_TAKE: begin
+          line_buffer <= data_read_line;
           state <= SIBLING_END_WRITE;
         end
         SIBLING_END_WRITE: begin
@@ -818,12 +894,12 @@ module mae_walker (
           siblings <= 1'b0;
           state <= EVICT_LINE_READ;
         end
-        // the parent is read again for its major
+        // the parent's major was kept when its minor was read
         RETAG: begin
           state <= RETAG_TAKE;
         end
         RETAG_TAKE: begin
-          counter <= {next_major, 6'd0};
+          counter <= {parent_major + 64'd1, 6'd0};
           state <= PAD;
         end
 
@@ -873,19 +949,23 @@ module mae_walker (
 
         // counter of the line from its parent or the root
         COUNTER_READ: begin
+          state <= COUNTER_HOLD;
+        end
+        COUNTER_HOLD: begin
+          line_buffer <= data_read_line;
           state <= COUNTER_TAKE;
         end
         COUNTER_TAKE: begin
           if (level == 2'd3) begin
             counter <= {root_value, 6'd0};
           end else begin
-            counter <= {read_major, child_minor};
+            counter <= {held_major, child_minor};
           end
           line_bits <= line_bits_of(level, index);
           // The line buffer is cleared either way, since a fetch fills it
           // again; so its clock gate does not wait for the counter compare.
           line_buffer <= 512'd0;
-          if ((level == 2'd3) ? (root_value == 64'd0) : ({read_major, child_minor} == 70'd0)) begin
+          if ((level == 2'd3) ? (root_value == 64'd0) : ({held_major, child_minor} == 70'd0)) begin
             state <= INSTALL;
           end else begin
             state <= FETCH;
@@ -916,7 +996,7 @@ module mae_walker (
           end
         end
         VERIFY: begin
-          if (beat_failed | (tag_value != line_buffer[511:448])) begin
+          if (beat_failed | tag_mismatch) begin
             if (siblings) begin
               state <= SIBLING_NEXT;
             end else begin
@@ -933,6 +1013,7 @@ module mae_walker (
           if (level == 2'd3) begin
             parent_row <= {index[5:0], victim_way};
             level <= 2'd2;
+            index <= path_index(sector[24:6], 2'd2);
             state <= VICTIM_READ;
           end else begin
             state <= INSTALL_PARENT_READ;
@@ -946,7 +1027,8 @@ module mae_walker (
           if (level == 2'd0) begin
             state <= FINISH;
           end else begin
-            level <= level - 2'd1;
+            level <= down_level;
+            index <= down_path;
             state <= VICTIM_READ;
           end
         end
@@ -971,6 +1053,7 @@ module mae_walker (
         CALC_SECOND_WAIT: begin
           if (result_valid) begin
             tag_value <= result[63:0];
+            tag_mismatch <= (result[63:0] != line_buffer[511:448]);
             state <= calc_verify ? VERIFY : WRITE_LOW;
           end
         end
@@ -982,16 +1065,20 @@ module mae_walker (
           end
         end
         OVERFLOW_READ: begin
+          state <= OVERFLOW_TAKE;
+        end
+        OVERFLOW_TAKE: begin
+          line_buffer <= data_read_line;
           state <= OVERFLOW_WRITE;
         end
         OVERFLOW_WRITE: begin
-          line_buffer <= data_read_line;
           counter <= {next_major, 6'd0};
           child <= 7'd0;
           acquiring <= 1'b1;
           state <= CHILD_ACQUIRE;
         end
         CHILD_ACQUIRE: begin
+          old_minor <= old_minors[6*child[5:0] +: 6];
           if (acquire_valid & acquire_ok) begin
             held_slot <= acquire_slot;
             acquiring <= 1'b0;

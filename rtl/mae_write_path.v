@@ -1,5 +1,5 @@
 // Write path of a slice. Writes take their keystream in the order of their
-// cipher requests: full writes bring their data from an eighteen-entry queue,
+// cipher requests: full writes bring their data from a nineteen-entry queue,
 // partial writes and walk children load their merged sector once it is
 // verified. The ciphertext is formed as it enters the secondary pass
 // register, which the walker also uses for counter-line passes, and enters
@@ -7,7 +7,7 @@
 // queue until its tag block has arrived, is written into the tag-block buffer
 // and the write is answered.
 module mae_write_path #(
-  parameter DATA_ENTRIES = 18
+  parameter DATA_ENTRIES = 19
 ) (
   input  wire         clk,
   input  wire         reset,
@@ -65,7 +65,8 @@ module mae_write_path #(
   input  wire [255:0] walker_write_data,
 
   // key of the secondary pass, and the key read for this cycle
-  output wire [2:0]   key_slot,
+  output wire [2:0]   key_slot_stay,
+  output wire [2:0]   key_slot_fire,
   input  wire [2:0]   key_loaded,
 
   // lanes, secondary source
@@ -118,7 +119,6 @@ module mae_write_path #(
   localparam KIND_SKIP = 2'd3;
 
   // full-write data queue, one clock gate an entry
-  reg [4:0]   data_head;
   reg [4:0]   data_tail;
   reg [4:0]   data_used;
   assign data_space = (data_used != DATA_ENTRIES[4:0]);
@@ -145,12 +145,26 @@ module mae_write_path #(
     end
   endgenerate
 
-  reg [255:0] data_first;
+  // The head's data also waits in a register of its own, so that the pass
+  // register sees no wide mux. A pop refills it from the entry behind, or
+  // from the data pushed in the same cycle when that entry is only arriving;
+  // an empty queue takes the pushed data.
+  wire         data_pop;
+  reg  [4:0]   data_after;
+  reg  [255:0] data_behind;
+  reg  [255:0] data_first;
   integer d;
   always @(*) begin
-    data_first = 256'd0;
+    data_behind = 256'd0;
     for (d = 0; d < DATA_ENTRIES; d = d + 1) begin
-      data_first = data_first | ({256{data_head == d[4:0]}} & data_queue[d*256 +: 256]);
+      data_behind = data_behind | ({256{data_after == d[4:0]}} & data_queue[d*256 +: 256]);
+    end
+  end
+  always @(posedge clk) begin
+    if (data_pop) begin
+      data_first <= (data_used == 5'd1) ? data_push_data : data_behind;
+    end else if (data_used == 5'd0) begin
+      data_first <= data_push_data;
     end
   end
 
@@ -211,9 +225,58 @@ module mae_write_path #(
   // head of the write order
   wire [3:0]  head = order_head[3:0];
   wire        head_valid = (order_tail != order_head);
-  wire [5:0]  head_tag = order_tag_q[head];
-  wire [1:0]  head_kind = order_kind_q[head];
-  wire [2:0]  head_slot = order_slot_q[head];
+  // The fields of the entry at the head of the order and of the one behind
+  // it wait in registers of their own, which follow the entries' writes, so
+  // that the write path's decisions start from flops. The key slot is reset
+  // with the entries.
+  wire        order_pop;
+  wire [3:0]  order_next = head + 4'd1;
+  wire [3:0]  order_after = head + 4'd2;
+  wire [39:0] order_written = {order_tag, order_kind, order_sector, order_key, order_slot, order_failed};
+  wire        written_at_head = order_push & (order_tail[3:0] == head);
+  wire        written_at_next = order_push & (order_tail[3:0] == order_next);
+  wire        written_at_after = order_push & (order_tail[3:0] == order_after);
+  wire [39:0] order_behind = {order_tag_q[order_after], order_kind_q[order_after], order_sector_q[order_after],
+                              order_key_q[order_after], order_slot_q[order_after], order_failed_q[order_after]};
+  reg  [39:0] first_order;
+  reg  [39:0] second_order;
+  always @(posedge clk) begin
+    if (reset) begin
+      first_order[6:4] <= 3'd0;
+      second_order[6:4] <= 3'd0;
+    end else if (order_pop) begin
+      first_order[6:4] <= written_at_next ? order_written[6:4] : second_order[6:4];
+      second_order[6:4] <= written_at_after ? order_written[6:4] : order_behind[6:4];
+    end else begin
+      if (written_at_head) begin
+        first_order[6:4] <= order_written[6:4];
+      end
+      if (written_at_next) begin
+        second_order[6:4] <= order_written[6:4];
+      end
+    end
+  end
+  always @(posedge clk) begin
+    if (order_pop) begin
+      {first_order[39:7], first_order[3:0]} <= written_at_next ? {order_written[39:7], order_written[3:0]}
+                                                               : {second_order[39:7], second_order[3:0]};
+      {second_order[39:7], second_order[3:0]} <= written_at_after ? {order_written[39:7], order_written[3:0]}
+                                                                  : {order_behind[39:7], order_behind[3:0]};
+    end else begin
+      if (written_at_head) begin
+        {first_order[39:7], first_order[3:0]} <= {order_written[39:7], order_written[3:0]};
+      end
+      if (written_at_next) begin
+        {second_order[39:7], second_order[3:0]} <= {order_written[39:7], order_written[3:0]};
+      end
+    end
+  end
+  wire [5:0]  head_tag = first_order[39:34];
+  wire [1:0]  head_kind = first_order[33:32];
+  wire [24:0] head_sector = first_order[31:7];
+  wire [2:0]  head_key = first_order[6:4];
+  wire [2:0]  head_slot = first_order[3:1];
+  wire        head_failed = first_order[0];
   wire        head_merged = head_kind[0] ^ head_kind[1];
   // A full write that was answered without a counter only frees its data.
   wire        head_skip = head_valid & (head_kind == KIND_SKIP);
@@ -228,6 +291,8 @@ module mae_write_path #(
   wire [63:0] done_value [0:7];
   wire        done_update [0:7];
   wire        done_child [0:7];
+  wire [2:0]  done_port [0:7];
+  wire [7:0]  done_id [0:7];
   reg [3:0] done_head;
   reg [3:0] done_tail;
   reg [2:0] flight;
@@ -261,34 +326,36 @@ module mae_write_path #(
   wire data_available = (data_used != 5'd0);
   wire full_go = head_ready & (head_kind == KIND_FULL) & pass_free & data_available;
   wire skip_go = head_skip & data_available & ~loading;
+  assign order_pop = keystream_pop | skip_go;
+  assign data_pop = full_go | skip_go;
   assign load_valid = head_ready & head_merged & head_okay & ~head_bad & ~pass_full;
   assign load_row = head_tag;
   wire load_go = load_valid & load_ready;
   // A dropped write and a pass result share the completion queue's one
   // write port, so the drop waits for a cycle without a result.
   wire head_drop = head_valid & keystream_valid & head_bad & done_room & ~loading & ~sector_result;
-  // The keystream is read in the cycle the pass register loads; a merged
-  // write that loses the keystream port to a read beat then reads its row
-  // again.
+  // The keystream is read in the cycle the pass register loads.
   wire pass_load = full_go | (loading & keystream_valid);
   assign keystream_pop = pass_load | head_drop;
   // A full write that goes in the same cycle takes the register first.
   assign walker_pass_ready = pass_free & ~loading & ~load_valid & ~full_go;
   wire walker_load = walker_pass_valid & walker_pass_ready;
 
+  wire [255:0] head_data = loading ? load_data : data_first;
+
   // secondary pass register, loaded by the write path or the walker; its
   // fields follow whenever it is free, so the clock gate waits only for that
-  wire [255:0] head_data = loading ? load_data : data_first;
+
   always @(posedge clk) begin
     if (pass_free) begin
       if (pass_load) begin
         pass_text <= head_data ^ keystream;
         pass_pad <= keystream_pad;
         pass_entry <= head_tag;
-        pass_sector <= order_sector_q[head];
-        pass_key <= order_key_q[head];
+        pass_sector <= head_sector;
+        pass_key <= head_key;
         pass_slot <= head_slot;
-        pass_failed <= order_failed_q[head];
+        pass_failed <= head_failed;
         pass_child <= (head_kind == KIND_CHILD);
       end else begin
         pass_text <= {walker_pass_c1, walker_pass_c0};
@@ -297,9 +364,11 @@ module mae_write_path #(
       end
     end
   end
-  // The key table is read for the pass register a cycle ahead; a pass whose
-  // key slot differs from the one read waits a cycle for its own.
-  assign key_slot = (pass_full & ~pass_fire) ? pass_key : order_key_q[head];
+  // The key table is read for the pass register a cycle ahead, for both
+  // outcomes of this cycle's pass; a pass whose key slot differs from the
+  // one read waits a cycle for its own.
+  assign key_slot_stay = pass_full ? pass_key : head_key;
+  assign key_slot_fire = head_key;
   wire key_ready = (key_loaded == pass_key);
 
   // a sector pass goes with its memory write
@@ -341,6 +410,9 @@ module mae_write_path #(
   wire [1:0]  done_in_status = done_push_result ? (flight_failed[flight_head] ? 2'd1 : 2'd0) : verified_status[head_tag];
   wire [2:0]  done_in_slot = done_push_result ? flight_slot[flight_head] : head_slot;
   wire        done_in_child = done_push_result ? flight_child[flight_head] : (head_kind == KIND_CHILD);
+  // A write's port and id are taken from its hazard entry as it completes.
+  wire [2:0]  done_in_port = entry_port[3*done_in_tag[4:0] +: 3];
+  wire [7:0]  done_in_id = entry_id[8*done_in_tag[4:0] +: 8];
 
   generate
     for (entry = 0; entry < 8; entry = entry + 1) begin : g_done
@@ -351,6 +423,8 @@ module mae_write_path #(
       reg  [63:0] value_q;
       reg         update_q;
       reg         child_q;
+      reg  [2:0]  port_q;
+      reg  [7:0]  id_q;
       wire        entry_clk;
 
       mae_clock_gate u_gate (
@@ -368,6 +442,8 @@ module mae_write_path #(
         value_q <= result[63:0];
         update_q <= done_push_result;
         child_q <= done_in_child;
+        port_q <= done_in_port;
+        id_q <= done_in_id;
       end
 
       assign done_tag[entry] = tag_q;
@@ -377,6 +453,8 @@ module mae_write_path #(
       assign done_value[entry] = value_q;
       assign done_update[entry] = update_q;
       assign done_child[entry] = child_q;
+      assign done_port[entry] = port_q;
+      assign done_id[entry] = id_q;
     end
   endgenerate
 
@@ -395,8 +473,8 @@ module mae_write_path #(
   assign tag_update_sub = done_sub[done_index];
   assign tag_update_tag = done_value[done_index];
   assign response_valid = done_valid & ~completed_child & (~completed_update | completed_slot_ready);
-  assign response_port = entry_port[3*completed_tag[4:0] +: 3];
-  assign response_id = entry_id[8*completed_tag[4:0] +: 8];
+  assign response_port = done_port[done_index];
+  assign response_id = done_id[done_index];
   assign response_status = completed_slot_error ? 2'd3 : done_status[done_index];
   assign release_vector = ({32{done_pop & ~completed_child}} & (32'd1 << completed_tag[4:0]));
   assign tag_release_valid = done_pop;
@@ -453,7 +531,7 @@ module mae_write_path #(
   // control
   always @(posedge clk) begin
     if (reset) begin
-      data_head <= 5'd0;
+      data_after <= 5'd1;
       data_tail <= 5'd0;
       data_used <= 5'd0;
       order_head <= 5'd0;
@@ -472,14 +550,14 @@ module mae_write_path #(
       if (data_push) begin
         data_tail <= (data_tail == DATA_ENTRIES[4:0] - 5'd1) ? 5'd0 : data_tail + 5'd1;
       end
-      if (full_go | skip_go) begin
-        data_head <= (data_head == DATA_ENTRIES[4:0] - 5'd1) ? 5'd0 : data_head + 5'd1;
+      if (data_pop) begin
+        data_after <= (data_after == DATA_ENTRIES[4:0] - 5'd1) ? 5'd0 : data_after + 5'd1;
       end
       data_used <= data_used + {4'd0, data_push} - {4'd0, full_go | skip_go};
       if (order_push) begin
         order_tail <= order_tail + 5'd1;
       end
-      if (keystream_pop | skip_go) begin
+      if (order_pop) begin
         order_head <= order_head + 5'd1;
       end
       if (verify_valid) begin
