@@ -1,10 +1,10 @@
 # Reference and job file of one eqcheck run: gatesyn tools/equiv.tcl NAME VALUE ..
 #
 # Names: dir (the run's folder), top, netlist (a copy inside a folder below dir), files (a list
-# of RTL files, one a line) or golden (a netlist below dir in place of the RTL), threads,
-# budget (seconds), memory (GB), and repeated: lib, macro (Liberty), param (NAME=VALUE of the
-# top), blackbox (module), remove_port (an output left out of the reference), hold (NAME=VALUE,
-# an input held constant) and clock.
+# of RTL files, one a line), golden (a netlist below dir in place of the RTL, which then only
+# gives the black boxes' ports), threads, budget (seconds), memory (GB), and repeated: lib,
+# macro (Liberty), param (NAME=VALUE of the top), blackbox (module), remove_port (an output left
+# out of the reference), hold (NAME=VALUE, an input held constant) and clock.
 # eqcheck refuses paths through a symbolic link and inputs in its working folder, so the
 # reference goes to dir/in and every path of the job is taken from the real path of dir.
 
@@ -20,8 +20,8 @@ foreach {name value} $argv {
 foreach name {dir top netlist} {
     if {![dict exists $options $name]} { error "equiv.tcl: '$name' is missing" }
 }
-if {([dict get $options files] eq "") == ([dict get $options golden] eq "")} {
-    error "equiv.tcl: give either 'files' or 'golden'"
+if {[dict get $options files] eq "" && ([dict get $options golden] eq "" || [llength [dict get $options blackbox]])} {
+    error "equiv.tcl: 'files' is missing"
 }
 if {![llength [dict get $options clock]]} { error "equiv.tcl: no clock is named" }
 set_thread_count [dict get $options threads]
@@ -110,6 +110,11 @@ if {[dict get $options golden] eq ""} {
 } else {
     set design1 [list [inside [dict get $options golden]]]
     set design2 [list $netlist]
+    if {[llength [dict get $options blackbox]]} {
+        write_rtl_reference
+        lappend design1 in/reference.v.boxes
+        lappend design2 in/reference.v.boxes
+    }
     set claim [list "registers: paired" "control_rule: off"]
 }
 

@@ -18,6 +18,6 @@ foreach reason [dict get $report reasons] {
     puts "equivalence: reason: [dict get $reason code] [dict get $reason detail]"
 }
 foreach difference [dict get $comparison differences] {
-    puts [format "equivalence: difference at %s of the RTL and %s of the netlist, after %s clocks" \
+    puts [format "equivalence: difference at %s of the reference and %s of the netlist, after %s clocks" \
         [dict get $difference golden] [dict get $difference candidate] [dict get $difference frames]]
 }
