@@ -465,17 +465,19 @@ module mae_keystream #(
     end
   end
 
-  // The oldest read's filled flag waits in a register too, so that its valid
-  // comes from flops; a keystream that arrives for it counts a cycle later.
+  // The filled flags of the oldest read's and write's places wait in
+  // registers too, so that their valids come from flops. Each is loaded with
+  // the flag that its place will have, a keystream arriving in this cycle
+  // included; a place that is not the oldest is not emptied in this cycle.
+  // The flag is prepared for both outcomes of this cycle's pop.
+  wire [PLACES-1:0] filled_soon = filled | ({PLACES{response_pool}} & ({{(PLACES - 1){1'b0}}, 1'b1} << response_place));
+  wire read_filled_kept = read_ready ? |(filled_soon & read_select) : filled_soon[window_place[window_head]];
+  wire write_filled_kept = write_ready ? |(filled_soon & write_select) : filled_soon[write_place[write_head]];
   reg read_filled;
+  reg write_filled;
   always @(posedge clk) begin
-    if (consume) begin
-      read_filled <= filled[window_place[window_next]];
-    end else if (~read_ready) begin
-      read_filled <= filled[window_place[window_head]];
-    end else begin
-      read_filled <= filled[read_place];
-    end
+    read_filled <= consume ? filled_soon[window_place[window_next]] : read_filled_kept;
+    write_filled <= write_pop ? filled_soon[write_place[write_next]] : write_filled_kept;
   end
   assign read_head_valid = read_ready & (read_plain | read_filled);
   assign read_head_keystream = read_word[255:0];
@@ -502,7 +504,7 @@ module mae_keystream #(
     end
   end
 
-  assign write_response_valid = write_ready & filled[write_first];
+  assign write_response_valid = write_ready & write_filled;
   assign write_response_keystream = write_word[255:0];
   assign write_response_pad = write_word[319:256];
 

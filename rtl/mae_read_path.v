@@ -373,22 +373,28 @@ module mae_read_path (
   assign key_slot_stay = first_key;
   assign key_slot_pop = second_key;
 
-  // The head's tag-block place is known ready from a register, and its tag
-  // is read into one, both refreshed in every cycle for the entry that will
-  // be at the head; the tags of both candidates are read, and the pop picks
-  // one. A block that arrives while the beat waits counts a cycle
-  // later, and an entry written in this cycle counts as not ready. A place
-  // stays ready, and its tag unchanged, while the head holds it.
+  // The head's tag-block place is known ready from a register, refreshed in
+  // every cycle for the entry that will be at the head. The tags of the
+  // entries at the head and behind it are read into registers in every
+  // cycle, and the pop of the cycle before picks the head's. A block that
+  // arrives while the beat waits counts a cycle later, and an entry written
+  // in this cycle counts as not ready. A place stays ready, and its tag
+  // unchanged, while the head holds it.
   reg        tag_ready;
-  reg [63:0] head_tag;
+  reg [63:0] first_tag_value;
+  reg [63:0] second_tag_value;
+  reg        popped;
   always @(posedge clk) begin
     if (pop) begin
       tag_ready <= ~written_at_next & tag_slot_ready[second_slot];
     end else begin
       tag_ready <= ~written_at_head & tag_slot_ready[first_slot];
     end
-    head_tag <= pop ? tag_read_b_tag : tag_read_tag;
+    first_tag_value <= tag_read_tag;
+    second_tag_value <= tag_read_b_tag;
+    popped <= pop;
   end
+  wire [63:0] head_tag = popped ? second_tag_value : first_tag_value;
   wire sector_go = rdat_valid & head_valid & ~is_line & read_head_valid & tag_ready & pass_ready & sink_ready;
   wire line_go = rdat_valid & head_valid & is_line & read_head_valid;
   assign pop = sector_go | line_go;

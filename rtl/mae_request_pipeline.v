@@ -201,8 +201,18 @@ module mae_request_pipeline (
     end
   end
 
+  // The head's tag block also waits in a register of its own, so that the
+  // tag-block compare starts from flops; it follows the places' writes.
+  reg  [22:0] stage_first_block;
+  wire [24:2] stage_other_block = place_address[~stage_head][24:2];
+  wire [22:0] first_if_taken = (hazard_allocate & (stage_tail != stage_head)) ? address[24:2] : stage_other_block;
+  wire [22:0] first_if_kept = (hazard_allocate & (stage_tail == stage_head)) ? address[24:2] : stage_address[24:2];
+  always @(posedge clk) begin
+    stage_first_block <= stage_take ? first_if_taken : first_if_kept;
+  end
+
   assign tag_acquire_valid = stage_take;
-  assign tag_acquire_block = stage_address[24:2];
+  assign tag_acquire_block = stage_first_block;
   // The head of the stage is written to the hazard entry's place field and
   // to the lookup queue's free entry in every cycle, so those clock gates do
   // not wait for the block compare; only the take moves the lookup queue on.

@@ -68,10 +68,9 @@ module mae_response_queue (
 
   wire full = (tail - out_pointer) == 4'd8;
 
-  // The read path sees the space from a register, which holds the space of
-  // the next cycle: it is computed from this cycle's takes and leaves.
-  reg  space;
-  assign read_space = space;
+  wire data_full = (data_used == DATA_ENTRIES[2:0]);
+
+  assign read_space = ~full & ~data_full;
   assign read_index = tail[2:0];
   wire read_take = read_valid & read_space;
 
@@ -158,19 +157,9 @@ module mae_response_queue (
   wire candidate = (out_pointer != tail) & (done[out_slot] | result_here);
   wire leave = granted & candidate;
   wire leave_data = leave & has_data[out_slot];
-  // The count of read data and the space of the next cycle are prepared
-  // for both outcomes of the grant.
+  // The count of read data is prepared for both outcomes of the grant.
   wire [2:0] data_used_more = data_used + {2'd0, read_take};
   wire [2:0] data_used_less = data_used_more - 3'd1;
-  wire [3:0] tail_next = tail + {3'd0, take};
-  wire       leave_held = (out_pointer != request_pointer) & candidate;
-  wire [3:0] used_stay = tail_next - out_pointer;
-  wire [3:0] used_gone = used_stay - 4'd1;
-  wire       data_gone = candidate & has_data[out_slot];
-  wire [2:0] data_granted = data_gone ? data_used_less : data_used_more;
-  wire [2:0] data_held = (leave_held & has_data[out_slot]) ? data_used_less : data_used_more;
-  wire       space_granted = ((candidate ? used_gone : used_stay) != 4'd8) & (data_granted != DATA_ENTRIES[2:0]);
-  wire       space_held = ((leave_held ? used_gone : used_stay) != 4'd8) & (data_held != DATA_ENTRIES[2:0]);
 
   // control
   always @(posedge clk) begin
@@ -182,7 +171,6 @@ module mae_response_queue (
       data_tail <= 3'd0;
       data_out <= 3'd0;
       data_used <= 3'd0;
-      space <= 1'b1;
       done <= 8'd0;
       xb_rsp_req <= 1'b0;
       xb_rsp_req_port <= 3'd0;
@@ -201,7 +189,6 @@ module mae_response_queue (
         data_out <= (data_out == DATA_ENTRIES[2:0] - 3'd1) ? 3'd0 : data_out + 3'd1;
       end
       data_used <= leave_data ? data_used_less : data_used_more;
-      space <= xb_rsp_grant ? space_granted : space_held;
       if (take) begin
         done[tail[2:0]] <= quiet_take;
       end

@@ -1077,13 +1077,16 @@ module mae_walker (
           acquiring <= 1'b1;
           state <= CHILD_ACQUIRE;
         end
+        // The child issues in the cycle after its place is taken, so that
+        // the state follows a flop.
         CHILD_ACQUIRE: begin
           old_minor <= old_minors[6*child[5:0] +: 6];
-          if (acquire_valid & acquire_ok) begin
-            held_slot <= acquire_slot;
-            acquiring <= 1'b0;
+          if (~acquiring) begin
             issuing <= 1'b1;
             state <= CHILD_ISSUE;
+          end else if (acquire_valid & acquire_ok) begin
+            held_slot <= acquire_slot;
+            acquiring <= 1'b0;
           end
         end
         CHILD_ISSUE: begin

@@ -296,8 +296,9 @@ module mae_write_path #(
   reg [3:0] done_head;
   reg [3:0] done_tail;
   reg [2:0] flight;
-  wire [3:0] done_used = done_tail - done_head;
-  wire done_room = ({1'b0, done_used} + {2'd0, flight} + 5'd2) <= 5'd8;
+  // Room for two more completions is known from a register, which holds the
+  // room of the next cycle, so the head's decisions start from flops.
+  reg  done_room;
 
   // secondary pass register
   reg         pass_full;
@@ -468,6 +469,9 @@ module mae_write_path #(
   // holds a tag that must be written back over three unknown ones.
   wire       completed_slot_error = completed_update & tag_slot_error[done_slot[done_index]];
   wire       done_pop = done_valid & (completed_child | response_ready) & (~completed_update | completed_slot_ready);
+  wire [3:0] done_used_kept = (done_tail + {3'd0, done_push_result | done_push_drop}) - done_head;
+  wire [2:0] flight_next = flight + {2'd0, pass_load} - {2'd0, done_push_result};
+  wire [4:0] done_need = {1'b0, done_used_kept} + {2'd0, flight_next} + 5'd2;
   assign tag_update_valid = done_pop & completed_update & ~completed_slot_error;
   assign tag_update_slot = done_slot[done_index];
   assign tag_update_sub = done_sub[done_index];
@@ -541,6 +545,7 @@ module mae_write_path #(
       done_head <= 4'd0;
       done_tail <= 4'd0;
       flight <= 3'd0;
+      done_room <= 1'b1;
       flight_head <= 2'd0;
       flight_tail <= 2'd0;
       loading <= 1'b0;
@@ -580,7 +585,8 @@ module mae_write_path #(
       if (done_pop) begin
         done_head <= done_head + 4'd1;
       end
-      flight <= flight + {2'd0, pass_load} - {2'd0, done_push_result};
+      flight <= flight_next;
+      done_room <= done_pop ? (done_need <= 5'd9) : (done_need <= 5'd8);
       if (pass_fire & sector_pass) begin
         flight_tail <= flight_tail + 2'd1;
       end
