@@ -852,10 +852,10 @@ of cycle 1 can still arrive, and B and C go to different ports, so
 cycle 4 and is on ``xb_rsp_valid`` in cycle 5.
 
 For a read, with cycle 0 the cycle in which its ``mc_rdat`` beat transfers,
-the beat enters the lanes in cycle 1, the request is shown in cycle 4, the
-grant comes in cycle 5 and the response is on ``xb_rsp_valid`` in cycle 6.
-The L2 beat follows two cycles later, 8 cycles after the ``mc_rdat`` beat
-when nothing contends.
+the beat is in the slice's input register in cycle 1 and enters the lanes in
+cycle 2, the request is shown in cycle 5, the grant comes in cycle 6 and the
+response is on ``xb_rsp_valid`` in cycle 7. The L2 beat follows two cycles
+later, 9 cycles after the ``mc_rdat`` beat when nothing contends.
 
 Neighbours
 ----------

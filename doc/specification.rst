@@ -183,7 +183,7 @@ Units
      - 64 sets of 4 ways (256 lines of every level). Four 64x28 tag SRAMs,
        one a way with a row a set, and four 256x128 data SRAMs, where SRAM
        ``q`` holds quarter ``q`` of every line at row ``{set, way}``. A line
-       register holds the last line used.
+       register holds the last line used. A lookup takes three stages.
    * - tree walker
      - ``mae_walker``
      - Fetches and verifies missed lines up to the first cached ancestor or
@@ -202,7 +202,7 @@ Units
    * - write path
      - ``mae_write_path``
      - Encrypts and tags writes in the order of their keystreams, with an
-       18-entry queue of full-write data and a 16-entry write order.
+       19-entry queue of full-write data and a 16-entry write order.
    * - sector-merge buffer
      - ``mae_merge``
      - 64 rows. Data in one 64x256 SRAM, byte masks and row state in two
@@ -217,7 +217,8 @@ Units
        and the pass engine around them.
    * - key table
      - ``mae_keys``
-     - Eight key slots of ``H`` and ``H2``.
+     - Eight key slots of ``H`` and ``H2``, and a read port that gives a
+       slot's subkeys split into the lanes' 16-bit pieces.
    * - keystream buffer
      - ``mae_keystream``
      - Twelve pending read requests, sixteen places for the keystream and pad
@@ -230,11 +231,13 @@ Units
        data and a register for the request input's answers.
    * - link interfaces
      - ``mae_mc_if``, ``mae_cipher_if``
-     - Registered valid/ready ports. The cipher link and the sector links
-       have two-entry skid buffers (``mae_skid_buffer``). The tag-block
-       request links have one-entry stages (``mae_half_rate_buffer``), which
-       take a transfer every second cycle at most, and tag-block read data
-       enters through one register, with its ready high outside reset.
+     - Registered valid/ready ports. The cipher link and the sector request
+       links have two-entry skid buffers (``mae_skid_buffer``). Sector read
+       data enters through a plain input register, with a spare place and an
+       output register behind it. The tag-block request links have one-entry
+       stages (``mae_half_rate_buffer``), which take a transfer every second
+       cycle at most, and tag-block read data enters through one register,
+       with its ready high outside reset.
 
 The SRAMs sit behind ``mae_sram_256x128``, ``mae_sram_64x256`` and
 ``mae_sram_64x28``, the clock gates behind ``mae_clock_gate``, and the
@@ -271,11 +274,25 @@ Counter cache and tree walker
 
 A lookup reads the four tag SRAMs, compares the four tags, and in the same
 cycle sets up the data SRAM address ``{set, way}`` of the hit way. The next
-cycle reads all four quarters of the line at once. This tag compare into the
-SRAM address is one of the slice's critical paths, and the tag SRAMs abut the
-compare logic and the data SRAMs' address pins. The line register keeps the
-last line used. A stream of requests within one line then costs one SRAM read
-and one write-back.
+cycle reads all four quarters of the line at once into a register, and the
+cycle after that takes the counter from it and increments a write's minor
+there. This tag compare into the SRAM address is one of the slice's critical
+paths, and the tag SRAMs abut the compare logic and the data SRAMs' address
+pins. The line register keeps the last line used. A stream of requests within
+one line then costs one SRAM read and one write-back, and a lookup in the
+line register passes the same three stages, so that lookups complete in
+order, one a cycle.
+
+The data SRAMs' outputs reach only registers. The lookup's minor counter and
+its overflow flag are taken in the second stage, from the line that the third
+stage will see: the SRAM output, the line register, or the register of a
+lookup ahead that is loading a new line. Two lookups in flight never share a
+sector, since the hazard table holds the second, so the lookup ahead changes
+another minor. A lookup of another line is issued even while the line
+register is about to change, and is rewound in the first stage and issued
+again. The walker likewise takes a parent line into its line buffer before it
+changes the line and writes it back, so its read-modify-write of a line spans
+two cycles.
 
 On a miss the walker fetches the line (two memory beats on ``mc_rreq``),
 fetches and verifies its ancestors up to the first cached one or the root, and
@@ -458,12 +475,12 @@ the read ``D`` places ahead of it is consumed, which at one read a cycle is
 ``D`` cycles before its own beat, so one read a cycle needs
 ``D >= 4 + L = 12``. In the alternating workload the places are seldom full, a
 read's request leaves as the read issues, and the read holds its place until
-its beat, about 19 cycles at a memory latency of 16 (the latency, the link
-registers on the way out and back, and the beat's cycle in the input
-register). Half the sectors are reads, so reads and
-writes together need about 0.5 x 19 + 0.5 x 12 = 15.5 places, and we take
-sixteen. The testbench measures the alternating workload and both streams at
-1,000 sectors per 1,000 cycles (section Throughput).
+its beat, about 20 cycles at a memory latency of 16 (the latency, the link
+registers on the way out and back, and the beat's cycles in the input and
+output registers). Half the sectors are reads, so reads and writes together
+need about 0.5 x 20 + 0.5 x 12 = 16 places, and we take sixteen. The
+testbench measures the alternating workload and both streams at 1,000 sectors
+per 1,000 cycles (section Throughput).
 
 The pending queue bounds the reads issued and not yet consumed at 28 (12
 pending and 16 in places). At long memory latencies this bounds a stream of
@@ -486,6 +503,12 @@ of 8-bit pieces, with the pre- and post-additions and the reduction. A plain
 an XOR tree over many operand bits, and the tree is cut in three. Stage one
 registers the 81 products, stage two recombines them into the 255-bit
 product, and stage three reduces it, so the latency is three cycles.
+
+The operands reach stage one already split, so that it keeps only the last
+levels of sums in front of the products. A read beat is split into the
+nine 32-bit pieces of each half as it enters the memory link's output
+register, and a secondary pass is split in front of the lanes. The key
+table's read register holds each subkey as its 27 16-bit pieces.
 
 The first lanes stopped at three levels, 27 products of 16-bit pieces,
 14,860 cells a lane in the first synthesis (run record
@@ -513,9 +536,9 @@ Read
 4. Otherwise it issues the data read on ``mc_rreq`` and queues a cipher
    request for its key slot, address and counter, sent in issue order once a
    place for its response is free.
-5. The beat enters the lanes from the head of ``mc_rdat`` together with its
-   keystream, once its tag block is present and the response queue has a
-   place for it. Otherwise it waits there. The read releases its hazard entry
+5. The beat enters the lanes from the memory link's output register together
+   with its keystream, once its tag block is present and the response queue
+   has a place for it. Otherwise it waits there. The read releases its hazard entry
    and its tag-block place as it enters the lanes. The keystream decrypts the
    beat as it enters, and the lanes check its tag. A mismatch answers
    ``AUTH_FAIL`` without data, and a beat with ``error`` answers
@@ -535,10 +558,11 @@ or ``MEM_ERROR`` when its tag block was read with an error (section Tag-block
 buffer). A tag block that serves four consecutive sectors is read once and
 written once.
 
-The data queue has eighteen entries. It holds a full write's data from its
-allocation, through its lookup and the cipher round trip, until the keystream
-returns, and eighteen carry one write a cycle (the write-only stream of the
-testbench runs at 1,000 sectors per 1,000 cycles).
+The data queue has nineteen entries. It holds a full write's data from its
+allocation, through its three-stage lookup and the cipher round trip, until
+the keystream returns, and nineteen carry one write a cycle (the write-only
+stream of the testbench runs at 1,000 sectors per 1,000 cycles, and at 956
+with eighteen).
 
 Partial write
 ~~~~~~~~~~~~~
@@ -644,7 +668,7 @@ Read latency
 
 Read data must reach the L2 response within nine cycles of the memory
 controller when nothing contends (the tag block and keystream are waiting, the
-grant is back, and ``l2_<p>_rsp_ready`` is high). The design takes eight.
+grant is back, and ``l2_<p>_rsp_ready`` is high). The design takes nine.
 Cycle 0 is the cycle in which the ``mc_rdat`` beat transfers, and a row names
 the cycle in which a register holds the result of the work.
 
@@ -657,33 +681,43 @@ the cycle in which a register holds the result of the work.
      - work
    * - 1
      - slice
-     - ``mc_rdat`` input register at the south edge. The beat enters the
-       lanes from it, decrypted with its waiting keystream, and its plaintext
-       takes a place in the response queue.
-   * - 2 to 4
+     - ``mc_rdat`` input register at the south edge
+   * - 2
+     - slice
+     - the memory link's output register, which holds the beat split into
+       its Karatsuba pieces. The beat enters the lanes from it, decrypted
+       with its waiting keystream, and its plaintext takes a place in the
+       response queue.
+   * - 3 to 5
      - slice
      - lanes (three stages)
-   * - 5
+   * - 6
      - slice
      - fold the lanes, add the pad and compare the tag. The response leaves
        the queue in this cycle, which is its grant cycle.
-   * - 6
+   * - 7
      - slice
      - ``xb_rsp`` output register at the north edge
-   * - 7
+   * - 8
      - top
      - the response has crossed the strip into its landing entry at the port
-   * - 8
+   * - 9
      - top
      - ``l2_<p>_rsp`` output register at the north edge, and the L2 beat
        transfers
 
+The input register of cycle 1 is plain, so that ``mc_rdat_valid`` drives no
+logic in the cycle it arrives. The key table is read a cycle before a beat
+enters the lanes, for the beat that the output register will hold, and that
+choice starts from registers. The input register costs the cycle that the
+budget left spare.
+
 A read's response is requested once it will be complete when the grant
 arrives, from the second cycle after it takes its place (interface document,
-section Response request and grant). The request is shown in cycle 4, the
-grant comes back in cycle 5, and the response leaves in that cycle. The
-testbench's latency run measures 8 cycles from the ``mc_rdat`` beat to the
-L2 beat on the RTL of commits 88bbb92 and 2d77dc0 (``test=latency``, figure
+section Response request and grant). The request is shown in cycle 5, the
+grant comes back in cycle 6, and the response leaves in that cycle. The
+testbench's latency run measures 9 cycles from the ``mc_rdat`` beat to the
+L2 beat on the RTL of commit a64c0b1 (``test=latency``, figure
 ``read_latency_cycles``).
 
 Throughput
@@ -697,9 +731,9 @@ bytes at 1.35 GHz or 43.2 GB/s. That covers the channel, since a 64-bit HBM3
 channel at 6.4 Gb/s moves 51.2 GB/s, of which tags take a fifth and counter
 lines a little more, leaving at most 39.9 GB/s of sector data. The figure is
 the lowest slice's completed sectors per 1,000 cycles after warm-up, with a
-goal of 996. On the RTL of commits 88bbb92 and 2d77dc0 the testbench measures
-1,000 in the workload (``test=workload``), and 1,000 for a stream of reads
-alone and a stream of full writes alone (``test=streams``).
+goal of 996. On the RTL of commit a64c0b1 the testbench measures 1,000 in the
+workload (``test=workload``), and 1,000 for a stream of reads alone and a
+stream of full writes alone (``test=streams``).
 
 Per sector the slice needs two lane multiplies, one cipher request, and at
 most one counter SRAM access (the line register absorbs the rest). Every four
@@ -770,7 +804,7 @@ queueing in skid buffers and behind the tag block. So ``R = L + 16`` for a
 memory latency of ``L`` cycles, and one sector a cycle needs ``L`` of 16 or
 less. The table gives this bound beside the rates that the testbench measures
 (``test=workload`` at 16 cycles, ``test=streams`` at 24 and 32, on the RTL of
-commits 88bbb92 and 2d77dc0).
+commit a64c0b1).
 
 .. list-table::
    :header-rows: 1
@@ -789,13 +823,13 @@ commits 88bbb92 and 2d77dc0).
    * - 24
      - 40
      - 0.80
-     - 0.860
-     - 37.2
+     - 0.836
+     - 36.1
    * - 32
      - 48
      - 0.67
-     - 0.716
-     - 30.9
+     - 0.694
+     - 30.0
    * - 48
      - 64
      - 0.50
@@ -809,12 +843,14 @@ commits 88bbb92 and 2d77dc0).
 
 The measured rates lie above the budgeted bound, because the RTL holds an
 entry for less than the budget. A read releases its entry as its beat enters
-the lanes, one cycle after the beat and not six. The measured rates give
-``R = 32 / rate``, 37.2 cycles at ``L = 24`` and 44.7 at 32, so the slice's
-own part is about 13 cycles. With that share the law gives 0.86 and 0.71 at
+the lanes, two cycles after the beat and not six. The measured rates give
+``R = 32 / rate``, 38.3 cycles at ``L = 24`` and 46.1 at 32, so the slice's
+own part is about 14 cycles. With that share the law gives 0.84 and 0.70 at
 24 and 32, within 1% of the measurements, and an estimate of one sector a
-cycle up to a memory latency of about 19 cycles. At 16 the rate is one sector
-a cycle, the most that the request input takes.
+cycle up to a memory latency of about 18 cycles. At 16 the rate is one sector
+a cycle, the most that the request input takes. The read data's input register
+and the counter cache's third stage each added a cycle to ``R``, and together
+took 0.026 and 0.022 off the rates at 24 and 32 cycles.
 
 The eight tag blocks also bound the rate, since a block is held for about
 ``L + 10`` cycles and serves four sectors, but that bound (``32 / (L + 10)``)
@@ -1288,6 +1324,17 @@ into the data SRAM address (tag and data SRAMs abut the compare logic), the
 hazard table's compare and allocate (one cycle by rule), and the crossbar's
 one-cycle crossings, budgeted at 900 um and at most about 830 um in the
 floorplan (run record top_place_narrow).
+
+The slice is about 150 um wide and twice as tall, and a signal that crosses its
+height takes about 150 ps of buffered wire, a fifth of the period. Its RTL
+therefore keeps every decision of a cycle close to flops. No data SRAM output reaches an SRAM input
+or a control register in the cycle it leaves the SRAM, and ``mc_rdat_valid``
+reaches only the input register. The key table's read for the lanes is chosen
+from registers, and a late choice only picks between two reads. The heads of
+the slice's queues (the read path's beat order, the write path's data queue
+and the counter cache's results) wait in registers of their own, and units
+that are far apart meet through registers (a zero merge reaches the merge
+buffer through a two-entry stage).
 
 Protocol models
 ---------------
