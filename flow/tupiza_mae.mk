@@ -1,4 +1,4 @@
-# Top level: synthesis, floorplan, power grid, pins and placement, each stage saved under build/tupiza_mae
+# Top level: synthesis through routing and the merged GDS, each stage saved under build/tupiza_mae
 ifndef TOOLS_FLOW_MK
 include tools/flow.mk
 endif
@@ -16,13 +16,19 @@ TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
 # The crossbar's one-cycle crossings need the fast flavours too; SLVT stays under 28% of cells.
 TOP_VT ?= L R SL
 TOP_LIBS := $(foreach vt,$(TOP_VT),$(call cell_libs,$(vt),SS))
+TOP_LIBS_FF := $(foreach vt,$(TOP_VT),$(call cell_libs,$(vt),FF))
 TOP_CELL_LEFS := $(foreach vt,$(TOP_VT),$(call cell_lef,$(vt)))
 
-# The slices are black boxes until their timing views exist; TOP_SLICE_LIBS names them then.
-TOP_SLICE_LIBS ?=
+# The slices are timed by the routed slice's views, one file a corner; they are black boxes
+# until these exist.
+TOP_SLICE_VIEWS ?= build/mae_slice/views
+TOP_SLICE_LIBS ?= $(wildcard $(TOP_SLICE_VIEWS)/mae_slice_SS.lib)
+TOP_SLICE_LIBS_FF ?= $(wildcard $(TOP_SLICE_VIEWS)/mae_slice_FF.lib)
 
 # The slice's abstract comes from its newest database, routed where it exists.
-TOP_SLICE_DB ?= $(firstword $(wildcard build/mae_slice/*route*.odb build/mae_slice/2_place.odb build/mae_slice/1_floorplan.odb))
+TOP_SLICE_DB ?= $(firstword $(wildcard build/mae_slice/6_final.odb build/mae_slice/*route*.odb build/mae_slice/2_place.odb \
+	build/mae_slice/1_floorplan.odb))
+TOP_SLICE_GDS ?= build/mae_slice/6_final.gds
 TOP_SLICE_LEF ?= $(TOP_BUILD)/mae_slice.lef
 
 # synthesis, with the slice as a black box
@@ -59,28 +65,71 @@ $(TOP_BUILD)/2_power.odb: $(TOP_BUILD)/1_floorplan.odb flow/tupiza_mae/power.tcl
 $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_power.odb flow/tupiza_mae/pins.tcl
 	$(TOP_ENV) $(call pnr,flow/tupiza_mae/pins.tcl,$(TOP_BUILD)/3_pins.log)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pins.odb flow/tupiza_mae/place.tcl
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pins.odb flow/tupiza_mae/place.tcl flow/tupiza_mae/scan.tcl $(TOP_SLICE_LIBS)
 	$(TOP_ENV) $(call pnr,flow/tupiza_mae/place.tcl,$(TOP_BUILD)/4_place.log)
+
+# Clock tree and the stages after it time and repair the slow and fast corners together,
+# the slices by their views of each corner.
+TOP_CORNER_ENV = $(TOP_ENV) CORNERS="slow fast" LIBS_slow="$(TOP_LIBS) $(TOP_SLICE_LIBS)" \
+	LIBS_fast="$(TOP_LIBS_FF) $(TOP_SLICE_LIBS_FF)"
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/tupiza_mae/cts.tcl flow/tupiza_mae/clock_balance.tcl flow/tupiza_mae/report.tcl \
+		$(TOP_SLICE_LIBS_FF)
+	$(TOP_CORNER_ENV) START=$< $(call pnr,flow/tupiza_mae/cts.tcl,$(TOP_BUILD)/5_cts.log)
+
+$(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb flow/tupiza_mae/groute.tcl flow/tupiza_mae/clock_balance.tcl flow/tupiza_mae/report.tcl
+	$(TOP_CORNER_ENV) START=$< $(call pnr,flow/tupiza_mae/groute.tcl,$(TOP_BUILD)/6_groute.log)
+
+# Detailed routing stops at this many seconds, with its violations reported.
+TOP_ROUTE_SECONDS ?= 3600
+
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_groute.odb flow/tupiza_mae/route.tcl flow/tupiza_mae/report.tcl
+	$(TOP_CORNER_ENV) START=$< ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) RCX_RULES=$(RCX_RULES) \
+		$(call pnr,flow/tupiza_mae/route.tcl,$(TOP_BUILD)/7_route.log)
+
+$(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb flow/tupiza_mae/final.tcl flow/tupiza_mae/report.tcl
+	$(TOP_CORNER_ENV) START=$< RCX_RULES=$(RCX_RULES) $(call pnr,flow/tupiza_mae/final.tcl,$(TOP_BUILD)/8_final.log)
+
+# GDS of the top with the routed slice's layout in place of its abstract; the kit has no
+# layout for the slice's SRAMs.
+$(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb $(TOP_SLICE_GDS) flow/tupiza_mae/gds.py
+	$(PIN) klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+		-rd lefs="$(TECH_LEF) $(TOP_CELL_LEFS) $(TOP_SLICE_LEF)" \
+		-rd cells="$(foreach vt,$(TOP_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd slice=$(TOP_SLICE_GDS) -rd empty='fakeram.*' -rd design=tupiza_mae \
+		-rd routed=$(TOP_BUILD)/8_final.def -rd out=$@ -r flow/tupiza_mae/gds.py > $(TOP_BUILD)/8_final.gds.log 2>&1
 
 # bump feed points for the sign-off configuration, written from the mesh
 flow/tupiza_mae/bump_sources.toml: $(TOP_BUILD)/2_power.odb flow/tupiza_mae/bump_sources.tcl
 	$(TOP_ENV) SOURCES=$@ $(call pnr,flow/tupiza_mae/bump_sources.tcl,$(TOP_BUILD)/bump_sources.log)
 
-# picture of the placed top
+# pictures of the placed and the routed top
 runs/tupiza_mae_placed.png: $(TOP_BUILD)/4_place.odb flow/tupiza_mae/picture.tcl
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" SLICE_LEF=$(TOP_SLICE_LEF) \
 		PICTURE_DEF=$(TOP_BUILD)/4_place.def PICTURE_PNG=$@ \
 		$(call picture,flow/tupiza_mae/picture.tcl,$(TOP_BUILD)/picture.log)
 
-.PHONY: top-synth top-slice-lef top-floorplan top-power top-pins top-place top-bumps top-picture
+runs/tupiza_mae_routed.png: $(TOP_BUILD)/8_final.odb flow/tupiza_mae/picture.tcl
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" SLICE_LEF=$(TOP_SLICE_LEF) \
+		PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_PNG=$@ \
+		$(call picture,flow/tupiza_mae/picture.tcl,$(TOP_BUILD)/picture_routed.log)
+
+.PHONY: top-synth top-slice-lef top-floorplan top-power top-pins top-place top-cts top-groute top-route top-final \
+	top-gds top-bumps top-picture top-picture-routed
 top-synth: $(TOP_BUILD)/synth.v
 top-slice-lef: $(TOP_SLICE_LEF)
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
 top-power: $(TOP_BUILD)/2_power.odb
 top-pins: $(TOP_BUILD)/3_pins.odb
 top-place: $(TOP_BUILD)/4_place.odb
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-groute: $(TOP_BUILD)/6_groute.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/8_final.odb
+top-gds: $(TOP_BUILD)/8_final.gds
 top-bumps: flow/tupiza_mae/bump_sources.toml
 top-picture: runs/tupiza_mae_placed.png
+top-picture-routed: runs/tupiza_mae_routed.png
 
 # floorplan and scan targets of both levels, on their newest databases
 CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_MACRO_LEF) $(TOP_SLICE_LEF)" \

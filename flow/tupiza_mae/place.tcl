@@ -11,8 +11,9 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -signal -resistance 0.0161 -capacitance 0.183
 set_wire_rc -clock -layer M5
 
-# The strip holds far more room than cells, so repairs may spend area on the crossings.
-set_opt_config -area_per_period 20
+# The strip holds far more room than cells, so repairs may spend area on the crossings,
+# and choose among all buffers for their repeaters.
+set_opt_config -area_per_period 60 -disable_buffer_pruning 1
 set_effort high
 
 # Fences from the data flow: each L2 port's logic stays over its slice in a band along the
@@ -140,6 +141,49 @@ source [file dirname [info script]]/scan.tcl
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# The slices drive their ports with cells sized for a short wire (their views give 450 ps
+# of slew into 40 fF), so each slice output that leaves for the strip gets a strong buffer
+# at its pin, just outside the slice, before the wires are repaired.
+set pin_buffer_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pin_buffers 0
+set pin_buffer_names {}
+foreach name $slices {
+    set slice [$block findInst $name]
+    set slice_box [$slice getBBox]
+    foreach iterm [$slice getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] ok x y
+        set loads {}
+        set far 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} continue
+            lappend loads $load
+            lassign [$load getAvgXY] ok load_x load_y
+            if {abs($load_x - $x) + abs($load_y - $y) > 10 * $dbu} { set far 1 }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > 10 * $dbu} { set far 1 }
+        }
+        if {!$far} continue
+        set buffer [odb::dbInst_create $block $pin_buffer_cell slice_output_$pin_buffers]
+        set out [odb::dbNet_create $block slice_output_$pin_buffers]
+        foreach load $loads { $load disconnect; $load connect $out }
+        foreach bterm [$net getBTerms] { $bterm disconnect; $bterm connect $out }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        set side [expr {$y >= [$slice_box yMax] - $dbu ? 1.0 : -1.5}]
+        $buffer setLocation $x [expr {$y + int($side * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        lappend pin_buffer_names slice_output_$pin_buffers
+        incr pin_buffers
+    }
+}
+# Repairs may add repeaters after these buffers, but never take them away.
+set_dont_touch [get_cells $pin_buffer_names]
+puts "place: $pin_buffers slice outputs got a buffer at their pin"
 
 # The crossings get repeaters at least every 150 um before timing repair starts.
 estimate_parasitics -placement

@@ -1,0 +1,24 @@
+# Final stage of the top: fill, checks, the final DEF, netlist and parasitics
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+read_db $::env(START)
+read_sdc $::env(TOP_SDC)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+set_wire_rc -clock -layer M5
+
+# Fillers close the gaps in every row; decap cells would come too near the wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement -verbose -report_file_name $::env(BUILD)/8_final.check.rpt
+puts "final: [check_wiring] wiring faults"
+
+save_stage 8_final
+write_verilog $::env(BUILD)/8_final.v
+
+set_extraction_rules_file $::env(RCX_RULES)
+extract_parasitics
+write_spef $::env(BUILD)/8_final.spef
+read_spef $::env(BUILD)/8_final.spef
+set stage 8_final
+source [file dirname [info script]]/report.tcl

@@ -1,0 +1,69 @@
+# Global routing of the top on M2 to M7, with timing repaired on its wires
+set ::clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+read_db $::env(START)
+read_sdc $::env(TOP_SDC)
+source $::env(RC_TCL)
+set_dont_use $::env(DONT_USE)
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_wire_rc -clock -layer M5
+set_effort high
+
+# Pins stay on M1; the slices' abstracts close M1 to M6 over their outlines, and the
+# keep-out closes M1 to M5 over its square.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Nets that span over 50 um keep to M4 to M7, whose resistance is half that of M2 and M3
+# or less, as the placement's estimates took them; the strip's crossings then run on M4 and
+# M6 east-west. Repeaters that repairs add take the rule of their net.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set long {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 50 * $dbu} { lappend long [$net getName] }
+}
+puts "groute: [llength $long] nets over 50 um keep to M4 to M7"
+set_net_routing -layers M4-M7 $long
+
+global_route -congestion_report_file $::env(BUILD)/6_groute.congestion.rpt -verbose
+
+# The routed clock wires are slower than the estimates that the tree was balanced on, and
+# not alike on every branch, so the balance is made again on the global routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+source [file dirname [info script]]/clock_balance.tcl
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+# Setup repair on the global routes is slow on a top of this size, so it has a few rounds.
+repair_design
+repair_timing -setup -max_passes 6
+repair_timing -hold -hold_margin 5
+
+# The repairs moved and added cells, so their routes are made again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/6_groute.congestion.rpt
+check_placement -verbose -report_file_name $::env(BUILD)/6_groute.check.rpt
+global_connect
+
+estimate_parasitics -global_routing
+set stage 6_groute
+source [file dirname [info script]]/report.tcl
+save_stage 6_groute
