@@ -966,8 +966,9 @@ module tupiza_mae_tb;
     // accepted.
     begin_test("tag_fetch_behind_stalled_write");
     setup();
-    mc_twreq_stall_percent[4] = 85;
-    tag_block_turns(4, 25'h0c60000, 16);
+    for (int s = 0; s < SLICES; s++)
+      mc_twreq_stall_percent[s] = 85;
+    tag_block_turns(25'h0c60000, 16);
     end_test("tag_fetch_behind_stalled_write");
   endtask
 
@@ -1113,37 +1114,52 @@ module tupiza_mae_tb;
   endtask
 
   // A read of a sector never written answers at once, while the fetch of its
-  // tag block is still out. Its place must not take another block before that
-  // fetch has arrived, or the other block's requests read its tags. The first
-  // round reads the other blocks, the second writes them.
+  // tag block is still out. That place must not take another block before the
+  // fetch has arrived, or the other block's request takes its tags. Here seven
+  // reads hold the other places while their blocks are fetched, and a request
+  // for a ninth block comes once the first read has answered: it must wait
+  // for a place. It reads in the first round and writes in the second.
   task automatic tag_place_in_flight();
-    request first;
+    request first[SLICES];
     bit [24:0] base;
     int waited;
+    bit answered;
     begin_test("tag_place_in_flight");
     setup();
     for (int round = 0; round < 2; round++) begin
       base = 25'h0310000 + 25'(64 * round);
-      for (int b = 0; b < 12; b++)
-        void'(wr(b % PORTS, 2, base + 25'(4 * b), pattern(56 + round, b)));
+      for (int s = 0; s < SLICES; s++)
+        for (int b = 0; b < 9; b++)
+          void'(wr(s, s, base + 25'(4 * b), pattern(56 + round, b)));
       drain();
-      evict_tags(3, 2, 10 + round);
-      mc_tag_latency[2] = 48;
-      first = rd(0, 2, base + 25'd49);
+      for (int s = 0; s < SLICES; s++)
+        evict_tags(s, s, 10 + round);
+      for (int s = 0; s < SLICES; s++) begin
+        mc_tag_latency[s] = 48;
+        for (int b = 0; b < 7; b++)
+          void'(rd(s, s, base + 25'(4 * b)));
+        first[s] = rd(s, s, base + 25'd49);
+      end
       waited = 0;
-      while (!first.answered && waited < 200) begin
+      answered = 1'b0;
+      while (!answered && waited < 300) begin
         @(posedge clk);
         waited++;
+        answered = 1'b1;
+        for (int s = 0; s < SLICES; s++)
+          answered &= first[s].answered;
       end
-      for (int b = 0; b < 12; b++)
+      for (int s = 0; s < SLICES; s++)
         if (round == 0)
-          void'(rd(b % PORTS, 2, base + 25'(4 * b)));
+          void'(rd(s, s, base + 25'd32));
         else
-          void'(wr(b % PORTS, 2, base + 25'(4 * b), pattern(58, b)));
+          void'(wr(s, s, base + 25'd32, pattern(60, round)));
       drain();
-      mc_tag_latency[2] = 16;
-      for (int b = 0; b < 12; b++)
-        void'(rd(b % PORTS, 2, base + 25'(4 * b)));
+      for (int s = 0; s < SLICES; s++) begin
+        mc_tag_latency[s] = 16;
+        for (int b = 0; b < 9; b++)
+          void'(rd((s + b) % PORTS, s, base + 25'(4 * b)));
+      end
       drain();
     end
     end_test("tag_place_in_flight");
@@ -1251,50 +1267,73 @@ module tupiza_mae_tb;
     int entries[6] = '{2, 6, 8, 13, 20, 31};
     bit [24:0] filler;
     bit [24:0] first;
-    request trigger;
-    request later;
-    request behind;
-    int start_count;
+    request trigger[SLICES];
+    request later[SLICES];
+    request behind[SLICES];
+    int start_count[SLICES];
+    bit sent[SLICES];
+    bit all_sent;
     int waited;
     begin_test("walk_holds_line_requests");
     setup();
     filler = 25'h0428000;
-    for (int i = 0; i < 32; i++)
-      void'(wr(2, 5, filler + 25'(i), pattern(78, i)));
-    for (int w = 0; w < 6; w++) begin
-      first = 25'h0420000 + 25'(64 * w);
-      void'(wr(2, 5, first + 25'd1, pattern(79, w)));
-      void'(wr(2, 5, first + 25'd2, pattern(80, w)));
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 32; i++)
+        void'(wr(s, s, filler + 25'(i), pattern(78, i)));
+      for (int w = 0; w < 6; w++) begin
+        first = 25'h0420000 + 25'(64 * w);
+        void'(wr(s, s, first + 25'd1, pattern(79, w)));
+        void'(wr(s, s, first + 25'd2, pattern(80, w)));
+      end
     end
     for (int i = 0; i < 63; i++) begin
-      for (int w = 0; w < 6; w++)
-        void'(wr(1, 5, 25'h0420000 + 25'(64 * w + 5), pattern(81 + w, i)));
+      for (int s = 0; s < SLICES; s++)
+        for (int w = 0; w < 6; w++)
+          void'(wr(s, s, 25'h0420000 + 25'(64 * w + 5), pattern(81 + w, i)));
       if (i % 20 == 19)
         drain();
     end
     drain();
+    // slice s is fed from port s, and the requests behind come from port s + 3
     for (int w = 0; w < 6; w++) begin
       first = 25'h0420000 + 25'(64 * w);
-      mc_latency[5] = 100;
-      for (int i = 0; i < entries[w]; i++)
-        void'(rd(1, 5, filler + 25'(i)));
-      trigger = wr(1, 5, first + 25'd5, pattern(86, w));
-      start_count = reencrypted_sectors[5];
+      for (int s = 0; s < SLICES; s++) begin
+        mc_latency[s] = 100;
+        for (int i = 0; i < entries[w]; i++)
+          void'(rd(s, s, filler + 25'(i)));
+        trigger[s] = wr(s, s, first + 25'd5, pattern(86, w));
+        start_count[s] = reencrypted_sectors[s];
+        sent[s] = 1'b0;
+      end
       waited = 0;
-      while (reencrypted_sectors[5] == start_count && waited < 3000) begin
+      all_sent = 1'b0;
+      while (!all_sent && waited < 3000) begin
         @(posedge clk);
         waited++;
+        all_sent = 1'b1;
+        for (int s = 0; s < SLICES; s++) begin
+          if (!sent[s] && reencrypted_sectors[s] != start_count[s]) begin
+            mc_latency[s] = 16;
+            later[s] = rd((s + 3) % PORTS, s, first + 25'd9);
+            behind[s] = cfg((s + 3) % PORTS, s, 0, 0, 128'h1);
+            sent[s] = 1'b1;
+          end
+          all_sent &= sent[s];
+        end
       end
-      mc_latency[5] = 16;
-      if (reencrypted_sectors[5] == start_count)
-        fail($sformatf("bench: no child of the walk of line 0x%05h was rewritten", first >> 6));
-      later = rd(3, 5, first + 25'd9);
-      behind = cfg(3, 5, 0, 0, 128'h1);
+      for (int s = 0; s < SLICES; s++)
+        if (!sent[s]) begin
+          fail($sformatf("bench: no child of the walk of line 0x%05h of slice %0d was rewritten",
+                         first >> 6, s));
+          mc_latency[s] = 16;
+        end
       drain();
-      if (later.t_response <= trigger.t_response || behind.t_response <= trigger.t_response)
-        fail($sformatf("walk of line 0x%05h with its trigger behind %0d reads: a request of the line or one behind it was answered at %0d and %0d, before the trigger at %0d",
-                       first >> 6, entries[w], later.t_response, behind.t_response,
-                       trigger.t_response));
+      for (int s = 0; s < SLICES; s++)
+        if (sent[s] && (later[s].t_response <= trigger[s].t_response
+                        || behind[s].t_response <= trigger[s].t_response))
+          fail($sformatf("walk of line 0x%05h of slice %0d with its trigger behind %0d reads: a request of the line or one behind it was answered at %0d and %0d, before the trigger at %0d",
+                         first >> 6, s, entries[w], later[s].t_response, behind[s].t_response,
+                         trigger[s].t_response));
     end
     end_test("walk_holds_line_requests");
   endtask
@@ -1327,8 +1366,9 @@ module tupiza_mae_tb;
     end_test("walk_other_key");
   endtask
 
-  // level-1 overflow: one level-0 line written back 64 times
+  // level-1 overflow: one level-0 line written back 64 times, on slice 0
   task automatic test_overflow();
+    int slice = 0;
     bit [24:0] line;
     int start_count;
     int iterations;
@@ -1336,38 +1376,38 @@ module tupiza_mae_tb;
     begin_test("r5_overflow_level1");
     line = 25'h0004040;
     // siblings with their own counters: one stays good, one is tampered
-    void'(wr(2, 2, (line + 25'd1) << 6, pattern(80, 1)));
-    void'(wr(2, 2, (line + 25'd2) << 6, pattern(80, 2)));
+    void'(wr(2, slice, (line + 25'd1) << 6, pattern(80, 1)));
+    void'(wr(2, slice, (line + 25'd2) << 6, pattern(80, 2)));
     drain();
-    evict_line(2, 2, line + 25'd1);
-    evict_line(2, 2, line + 25'd2);
-    tamper_block(2, line_address(0, 26'(line + 25'd2)) + 26'd1, 44);
-    bad_lines[bad_line_key(2, 0, 26'(line + 25'd2))] = 1'b1;
+    evict_line(2, slice, line + 25'd1);
+    evict_line(2, slice, line + 25'd2);
+    tamper_block(slice, line_address(0, 26'(line + 25'd2)) + 26'd1, 44);
+    bad_lines[bad_line_key(slice, 0, 26'(line + 25'd2))] = 1'b1;
     // Siblings at positions 40 to 43 are cached and clean at the walk. The
     // one at 40 + i sits behind i level-1 lines of its set, each kept from
     // being a leaf by a cached child, so it takes way i.
     for (int i = 0; i < 4; i++) begin
       for (int m = 1; m <= i; m++)
-        void'(rd(0, 2, ((25'(40 + i + 64 * (56 + m)) << 6) + 25'(44 + 2 * i + m)) << 6));
+        void'(rd(0, slice, ((25'(40 + i + 64 * (56 + m)) << 6) + 25'(44 + 2 * i + m)) << 6));
       drain();
-      void'(rd(0, 2, (line + 25'(40 + i)) << 6));
+      void'(rd(0, slice, (line + 25'(40 + i)) << 6));
       drain();
     end
-    start_count = retagged_lines[2];
+    start_count = retagged_lines[slice];
     iterations = 0;
-    while (retagged_lines[2] == start_count && iterations < 90) begin
-      void'(wr(2, 2, (line << 6) + 25'(iterations % 64), pattern(81, iterations)));
+    while (retagged_lines[slice] == start_count && iterations < 90) begin
+      void'(wr(2, slice, (line << 6) + 25'(iterations % 64), pattern(81, iterations)));
       drain();
-      evict_line(2, 2, line);
+      evict_line(2, slice, line);
       iterations++;
     end
     $display("level-1 overflow after %0d write-backs of line 0x%05h", iterations, line);
-    if (retagged_lines[2] == start_count)
+    if (retagged_lines[slice] == start_count)
       fail("no level-1 overflow walk seen after 90 write-backs of one line");
     for (int c = 0; c < 64; c++)
-      void'(rd(c % PORTS, 2, (line << 6) + 25'(c)));
-    void'(rd(0, 2, (line + 25'd1) << 6));
-    void'(rd(1, 2, (line + 25'd2) << 6));
+      void'(rd(c % PORTS, slice, (line << 6) + 25'(c)));
+    void'(rd(0, slice, (line + 25'd1) << 6));
+    void'(rd(1, slice, (line + 25'd2) << 6));
     drain();
     end_test("r5_overflow_level1");
 
@@ -1376,10 +1416,10 @@ module tupiza_mae_tb;
     begin_test("r5_cached_siblings");
     for (int i = 0; i < 4; i++) begin
       for (int n = 1; n <= 4; n++) begin
-        void'(rd(1, 2, (line + 25'(40 + i + 64 * n)) << 6));
+        void'(rd(1, slice, (line + 25'(40 + i + 64 * n)) << 6));
         drain();
       end
-      void'(rd(2, 2, ((line + 25'(40 + i)) << 6) + 25'd3));
+      void'(rd(2, slice, ((line + 25'(40 + i)) << 6) + 25'd3));
       drain();
     end
     end_test("r5_cached_siblings");
@@ -1486,22 +1526,38 @@ module tupiza_mae_tb;
     void'(rd(3, 3, sector));
     void'(rd(3, 3, sector + 25'd9));
     drain();
-    // full writes under the bad line write nothing, and the data of the
-    // writes between them must not slip
-    for (int i = 0; i < 3; i++) begin
-      void'(wr(3, 3, sector + 25'(20 + i), pattern(93, 20 + i)));
-      void'(wr(3, 3, 25'h0501e00 + 25'(i), pattern(93, 30 + i)));
-    end
-    drain();
-    for (int i = 0; i < 3; i++)
-      void'(rd(4, 3, 25'h0501e00 + 25'(i)));
-    drain();
     store[block_key(3, first)] = saved_low;
     bad_lines.delete(bad_line_key(3, 0, 26'(sector >> 6)));
     void'(rd(3, 3, sector));
     void'(rd(3, 3, sector + 25'd9));
     drain();
     end_test("tamper_line");
+
+    // Full writes under a line that fails its check write nothing, and the
+    // data of the full writes between them must not slip.
+    begin_test("full_writes_under_failed_line");
+    setup();
+    sector = 25'h0508040;
+    first = line_address(0, 26'(sector >> 6));
+    for (int s = 0; s < SLICES; s++)
+      void'(wr(s, s, sector, pattern(114, s)));
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      evict_line(s, s, sector >> 6);
+      tamper_block(s, first, 64 + 6 * 1);
+      bad_lines[bad_line_key(s, 0, 26'(sector >> 6))] = 1'b1;
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 3; i++) begin
+        void'(wr(s, s, sector + 25'(20 + i), pattern(115, 20 + i)));
+        void'(wr(s, s, 25'h0509000 + 25'(i), pattern(115, 30 + i)));
+      end
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 3; i++)
+        void'(rd((s + 1) % PORTS, s, 25'h0509000 + 25'(i)));
+    drain();
+    end_test("full_writes_under_failed_line");
 
     begin_test("replay_line");
     setup();
@@ -1614,6 +1670,44 @@ module tupiza_mae_tb;
     void'(rd(5, 5, sector + 25'd8));
     drain();
     end_test("memory_errors");
+
+    // A tag block read with an error while a walk holds the lookups: the
+    // read that needs it sits in hazard entry 7, behind a miss and six reads,
+    // with one more request behind it, and must still answer MEM_ERROR.
+    begin_test("tag_error_behind_walk");
+    setup();
+    sector = 25'h0506000;
+    for (int s = 0; s < SLICES; s++) begin
+      void'(wr(s, s, sector, pattern(110, 0)));
+      for (int i = 0; i < 6; i++)
+        void'(wr(s, s, 25'h0507000 + 25'(i), pattern(111, i)));
+      void'(wr(s, s, 25'h0507010, pattern(112, 0)));
+      void'(wr(s, s, 25'h0507020, pattern(113, 0)));
+    end
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      evict_line(s, s, sector >> 6);
+      evict_tags(s, s, 12);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      mc_latency[s] = 40;
+      mc_tag_latency[s] = 4;
+      error_once[block_key(s, TAG_BASE + 26'(25'h0507010 >> 2))] = 1'b1;
+      void'(rd(s, s, sector));
+      for (int i = 0; i < 6; i++)
+        void'(rd(s, s, 25'h0507000 + 25'(i)));
+      r = rd(s, s, 25'h0507010);
+      r.expect_status = MEM_ERROR;
+      void'(rd(s, s, 25'h0507020));
+    end
+    drain();
+    settle_neighbours();
+    for (int s = 0; s < SLICES; s++) begin
+      check_error_used(s, TAG_BASE + 26'(25'h0507010 >> 2));
+      void'(rd((s + 1) % PORTS, s, 25'h0507010));
+    end
+    drain();
+    end_test("tag_error_behind_walk");
 
     begin_test("r8_forged_line");
     reset_dut(reset_cycles);
@@ -1805,22 +1899,25 @@ module tupiza_mae_tb;
     // back while their write-backs still wait in their places behind others.
     begin_test("tag_write_back_churn");
     setup();
-    tag_block_turns(4, 25'h0730000, 16);
+    tag_block_turns(25'h0730000, 16);
     end_test("tag_write_back_churn");
   endtask
 
-  // Writes and reads over ten tag blocks in turn, then a read of each sector.
-  task automatic tag_block_turns(int slice, bit [24:0] base, int rounds);
+  // Writes and reads over ten tag blocks of every slice in turn, then a read
+  // of each sector.
+  task automatic tag_block_turns(bit [24:0] base, int rounds);
     for (int round = 0; round < rounds; round++)
-      for (int b = 0; b < 10; b++) begin
-        void'(wr(b % PORTS, slice, base + 25'(4 * b + round % 4), pattern(150 + round, b)));
-        if (round > 0)
-          void'(rd((b + 3) % PORTS, slice, base + 25'(4 * ((b + 5) % 10) + (round - 1) % 4)));
-      end
+      for (int b = 0; b < 10; b++)
+        for (int s = 0; s < SLICES; s++) begin
+          void'(wr((b + s) % PORTS, s, base + 25'(4 * b + round % 4), pattern(150 + round, b)));
+          if (round > 0)
+            void'(rd((b + s + 3) % PORTS, s, base + 25'(4 * ((b + 5) % 10) + (round - 1) % 4)));
+        end
     drain();
     settle_neighbours();
-    for (int i = 0; i < 40; i++)
-      void'(rd(i % PORTS, slice, base + 25'(i)));
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 40; i++)
+        void'(rd((i + s) % PORTS, s, base + 25'(i)));
     drain();
   endtask
 
