@@ -122,11 +122,15 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # repair
+# scan_en free, as at placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+
 # Hold is repaired to 14 ps, the margin for the difference between this level's timing
 # and flat timing across both levels. The delay cells, barred until now, pad an end with
 # one cell where buffers would take two or three.
-repair_design
-repair_timing -setup
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 14
 detailed_placement

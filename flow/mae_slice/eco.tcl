@@ -32,7 +32,10 @@ global_route -start_incremental
 # repair
 # Cells that stand stay where they are: the repairs size, buffer and pad, and the new
 # cells find places in the gaps.
+# scan_en free, as at placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_cell_moves -skip_placing_again
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 14 -skip_cell_moves -skip_placing_again

@@ -8,7 +8,10 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -congestion_report_file $::env(BUILD)/4_groute.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+# scan_en free, as at placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 repair_timing -hold -hold_margin 14
 

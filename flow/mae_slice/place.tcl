@@ -47,7 +47,12 @@ foreach limit $limits {
     odb::dbBlockage_destroy $limit
 }
 estimate_parasitics -placement
+# Both modes hold scan_en by case analysis, which hides the slew on its tree from
+# repair, while sign-off judges that slew too (it was 383 ps against 320 at SS). The
+# tree is repaired with scan_en free.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 repair_timing -setup
 detailed_placement
