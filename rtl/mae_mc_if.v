@@ -193,8 +193,7 @@ module mae_mc_if (
   endgenerate
 
   // Copies of the read-data valid select the lane operands, each for a
-  // sixteenth of the bits. Another copy
-  // serves the read path's control.
+  // sixteenth of the bits. Another copy serves the read path's control.
   always @(posedge clk) begin
     if (reset) begin
       rdat_select <= 16'd0;

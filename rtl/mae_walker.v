@@ -355,10 +355,9 @@ module mae_walker (
   wire [7:0]  victim_up_row = {victim_up_index[5:0], parent_way};
 
   // counters in a parent line
-  // A parent line that is changed or compared is first taken into the line
-  // buffer, so that no data SRAM output reaches an SRAM input or the state
-  // in the cycle it leaves the SRAM. Only a sibling's counter and the major
-  // of a retag are taken straight into the counter register.
+  // A parent line that is read is first taken into the line buffer, so that
+  // no data SRAM output reaches an SRAM input, a compare or the state in the
+  // cycle it leaves the SRAM.
   wire [383:0] held_minors = line_buffer[447:64];
   wire [63:0]  held_major = line_buffer[63:0];
   // one read of a held minor serves the line being installed and the
