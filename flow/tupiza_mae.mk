@@ -80,12 +80,14 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb flow/tupiza_mae/cts.tcl flow/tu
 $(TOP_BUILD)/6_groute.odb: $(TOP_BUILD)/5_cts.odb flow/tupiza_mae/groute.tcl flow/tupiza_mae/clock_balance.tcl flow/tupiza_mae/report.tcl
 	$(TOP_CORNER_ENV) START=$< $(call pnr,flow/tupiza_mae/groute.tcl,$(TOP_BUILD)/6_groute.log)
 
-# Detailed routing stops at this many seconds, with its violations reported.
+# Detailed routing stops at this many seconds, with its violations reported; then this
+# many rounds of repair on the extracted wires follow, each routed again.
 TOP_ROUTE_SECONDS ?= 3600
+TOP_ROUTE_REPAIR_ROUNDS ?= 1
 
 $(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_groute.odb flow/tupiza_mae/route.tcl flow/tupiza_mae/report.tcl
-	$(TOP_CORNER_ENV) START=$< ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) RCX_RULES=$(RCX_RULES) \
-		$(call pnr,flow/tupiza_mae/route.tcl,$(TOP_BUILD)/7_route.log)
+	$(TOP_CORNER_ENV) START=$< ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) REPAIR_ROUNDS=$(TOP_ROUTE_REPAIR_ROUNDS) \
+		RCX_RULES=$(RCX_RULES) $(call pnr,flow/tupiza_mae/route.tcl,$(TOP_BUILD)/7_route.log)
 
 $(TOP_BUILD)/8_final.odb: $(TOP_BUILD)/7_route.odb flow/tupiza_mae/final.tcl flow/tupiza_mae/report.tcl
 	$(TOP_CORNER_ENV) START=$< RCX_RULES=$(RCX_RULES) $(call pnr,flow/tupiza_mae/final.tcl,$(TOP_BUILD)/8_final.log)

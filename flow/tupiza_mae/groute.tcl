@@ -40,6 +40,14 @@ foreach net [$block getNets] {
 puts "groute: [llength $long] nets over 50 um keep to M4 to M7"
 set_net_routing -layers M4-M7 $long
 
+# The clock's trunks and chain run on M6 and M7, the layers of least resistance.
+set trunks [lmap net [$block getNets] {
+    if {![string match clock_* [$net getName]]} continue
+    $net getName
+}]
+puts "groute: [llength $trunks] trunk nets of the clock keep to M6 and M7"
+set_net_routing -layers M6-M7 $trunks
+
 global_route -congestion_report_file $::env(BUILD)/6_groute.congestion.rpt -verbose
 
 # The routed clock wires are slower than the estimates that the tree was balanced on, and

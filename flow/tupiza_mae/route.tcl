@@ -14,12 +14,14 @@ global_route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $::env(BUILD)/7_route.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
 
-# One round of repair on extracted wires, routed again; hold keeps the margin of the
+# Rounds of repair on extracted wires, each routed again; hold keeps the margin of the
 # stages before.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_extraction_rules_file $::env(RCX_RULES)
-repair_routed_timing -rounds 1 -hold_margin 5 -extract_args {-for_timing} \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+if {$::env(REPAIR_ROUNDS) > 0} {
+    repair_routed_timing -rounds $::env(REPAIR_ROUNDS) -hold_margin 5 -extract_args {-for_timing} \
+        -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+}
 detailed_route -check_only -output_drc $::env(BUILD)/7_route.drc.rpt
 
 # Extraction drops the router's patches, so the database is written before it.
