@@ -40,7 +40,7 @@ if {$top_spef ne ""} {
     set top_wires "no parasitics, since the top is not routed"
 }
 if {!$clock_tree} {
-    append top_wires ", no clock tree"
+    append top_wires ", no clock tree and no driving cells at the ports"
 }
 note "flat timing: corner $corner, mode $mode, [llength $slices] slices"
 note "top: $::env(TOP_NETLIST) ($top_stage), $top_wires"
@@ -48,8 +48,13 @@ note "slices: $::env(SLICE_NETLIST) with $::env(SLICE_SPEF) on each copy"
 
 # constraints
 # A top with a clock tree takes its port budgets from the registers' mean clock arrival, as
-# sign-off does; before its tree they count from the clock's edge.
+# sign-off does; before its tree they count from the clock's edge. Before its tree the ports
+# also get no driving cell, since one cell driving every clock pin of the top adds about
+# 700 ps to each arrival and hides what the slices' own trees do.
 set ::clock_tree_built $clock_tree
+if {!$clock_tree} {
+    set ::env(PORT_DRIVERS) 0
+}
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -59,11 +64,16 @@ set_timing_derate -early -cell_delay 0.90 $memories
 set_timing_derate -late -cell_delay 1.10 $memories
 note "load: [expr {[clock seconds] - $started}] s"
 
-# where a pin lies: a slice instance, or top for the top's own cells and ports
+# where a pin lies: a slice instance, a port, or top for the top's own cells
 proc level {pin} {
     set name [get_full_name $pin]
     if {[regexp {^(u_slice\d+)/} $name -> slice]} { return $slice }
+    if {[llength [get_ports -quiet $name]]} { return port }
     return top
+}
+
+proc kind {level} {
+    expr {[string match u_slice* $level] ? "slice" : $level}
 }
 
 # worst path of each failing endpoint, by the levels of its start and end
@@ -74,14 +84,10 @@ proc classify {side} {
     foreach end $ends {
         set from [level [get_property $end startpoint]]
         set to [level [get_property $end endpoint]]
-        if {$from eq $to} {
-            set class [expr {$from eq "top" ? "inside the top" : "inside a slice"}]
-        } elseif {$from eq "top"} {
-            set class "top to slice"
-        } elseif {$to eq "top"} {
-            set class "slice to top"
+        if {$from eq $to && $from ne "port"} {
+            set class "inside the [kind $from]"
         } else {
-            set class "slice to slice"
+            set class "[kind $from] to [kind $to]"
         }
         set slack [get_property $end slack]
         dict update totals $class entry {
