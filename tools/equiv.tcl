@@ -1,12 +1,4 @@
-# Reference and job file of one eqcheck run: gatesyn tools/equiv.tcl NAME VALUE ..
-#
-# Names: dir (the run's folder), top, netlist (a copy inside a folder below dir), files (a list
-# of RTL files, one a line), golden (a netlist below dir in place of the RTL, which then only
-# gives the black boxes' ports), threads, budget (seconds), memory (GB), and repeated: lib,
-# macro (Liberty), param (NAME=VALUE of the top), blackbox (module), remove_port (an output left
-# out of the reference), hold (NAME=VALUE, an input held constant) and clock.
-# eqcheck refuses paths through a symbolic link and inputs in its working folder, so the
-# reference goes to dir/in and every path of the job is taken from the real path of dir.
+# Reference and job file of one eqcheck run: gatesyn tools/equiv.tcl NAME VALUE .. (names in README.rst)
 
 set options [dict create threads 1 budget 3600 memory 16 files "" golden "" lib {} macro {} param {} \
     blackbox {} remove_port {} hold {} clock {}]
@@ -41,6 +33,8 @@ proc real_path {path} {
     cd $here
     return $real
 }
+# eqcheck refuses paths through a symbolic link and inputs in its working folder, so the
+# reference goes to dir/in and every path of the job is taken from the real path of dir.
 file mkdir [file join [dict get $options dir] in]
 set dir [real_path [dict get $options dir]]
 

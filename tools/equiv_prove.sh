@@ -1,10 +1,6 @@
 #!/bin/bash
-# Runs the job of tools/equiv.tcl: tools/equiv_prove.sh DIR COMMAND..
-#
-# COMMAND is eqcheck with its pinning (taskset). The run takes place in the real path of DIR,
-# the verdict goes to DIR/verdict as one word, and the script passes only on a proof.
-# eqcheck exits 0 on a proof, 1 on a difference, 2 without an answer (a real fault can end
-# so), 3 when it refuses the netlist, 4 when it refuses the job, a library or the reference.
+# Runs the job of tools/equiv.tcl in the real path of DIR: tools/equiv_prove.sh DIR COMMAND..
+# The verdict goes to DIR/verdict (see README.rst), and only a proof passes.
 set -u
 tools=$(cd "$(dirname "$0")" && pwd -P)
 dir=$(cd "$1" && pwd -P) || exit 1
