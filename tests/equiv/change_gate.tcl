@@ -1,8 +1,6 @@
-# A netlist with one gate changed, for the failing case: tclsh change_gate.tcl IN OUT FROM TO
-#
-# The first instance of cell FROM becomes cell TO, which must have the same pins (an AND2 to
-# an OR2, say). A netlist without FROM is an error, so the case cannot pass unchanged.
+# A netlist whose first FROM cell becomes TO: tclsh change_gate.tcl IN OUT FROM TO
 
+# Without a FROM cell the case could pass unchanged, so that is an error.
 lassign $argv source target from to
 set in [open $source]
 set out [open $target w]

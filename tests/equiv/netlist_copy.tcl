@@ -1,9 +1,7 @@
 # Copy of a flat netlist for the equivalence checker: tclsh netlist_copy.tcl IN OUT PORT..
-#
-# The named output ports become inner wires, and instances without connections (fill and
-# tap cells, which no Liberty file describes) are left out. A port that the netlist lacks
-# is an error, so a renamed port cannot slip through.
 
+# Fill and tap cells have no connections and no Liberty, so they are left out. A named port
+# that the netlist lacks is an error, so a renamed port cannot slip through.
 lassign $argv source target
 set removed [lrange $argv 2 end]
 set in [open $source]
