@@ -52,6 +52,17 @@ if {$chains == 0 || [llength $outputs] != $chains} { error "scan: $chains scan i
 
 set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
+# The constant that the RTL ties to a scan output may also feed flip-flops and SRAM
+# pins, so its net goes only once nothing reads it.
+proc drop_if_unread {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    foreach iterm [$net getITerms] { $iterm disconnect }
+    odb::dbNet_destroy $net
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
@@ -79,10 +90,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set old [$port getNet]
     $port disconnect
     $port connect $source
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        foreach iterm [$old getITerms] { $iterm disconnect }
-        odb::dbNet_destroy $old
-    }
+    if {$old ne "NULL"} { drop_if_unread $old }
     puts "scan: chain $chain has [llength $order] flip-flops, [[lindex $inputs $chain 0] getName] to [[lindex $outputs $chain 0] getName]"
 }
 

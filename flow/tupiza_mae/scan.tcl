@@ -39,10 +39,13 @@ puts "scan: $swapped flip-flops swapped to scan flip-flops"
 proc free_port {port} {
     set old [$port getNet]
     $port disconnect
-    if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
-        foreach iterm [$old getITerms] { $iterm disconnect }
-        odb::dbNet_destroy $old
+    if {$old eq "NULL" || [llength [$old getBTerms]] > 0} return
+    # The constant may also feed other pins: the net goes only once nothing reads it.
+    foreach iterm [$old getITerms] {
+        if {[$iterm isInputSignal]} return
     }
+    foreach iterm [$old getITerms] { $iterm disconnect }
+    odb::dbNet_destroy $old
 }
 
 # slices' chains
