@@ -40,6 +40,56 @@ repair_timing -setup -skip_cell_moves -skip_placing_again
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 14 -skip_cell_moves -skip_placing_again
 
+# Hold repair leaves an end under the margin where its register also ends a long path,
+# as the crossbar's grant into the response queue does. Such an end gets a delay cell
+# on the pin along its hold path with the most setup slack, so the long path keeps
+# its slack. Each delay cell of each threshold flavour is tried and taken back; of
+# those that keep the end free of a setup miss, the one that reaches the margin with
+# the most setup slack left is kept, or else the one that comes closest.
+set delay_cells [lsort -unique [lmap cell [get_lib_cells */HB?xp67_ASAP7_75t_*] { get_name $cell }]]
+set mended 0
+for {set round 0} {$round < 4} {incr round} {
+    set before $mended
+    foreach path [find_timing_paths -path_delay min -slack_max 14 -group_path_count 200 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        set setup [get_property [get_pins $end] slack_max]
+        set hold [get_property [get_pins $end] slack_min]
+        if {$hold >= 14} continue
+        set best ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "input" || [get_property $pin is_clock]} continue
+            if {$best eq "" || [get_property $pin slack_max] > [get_property [get_pins $best] slack_max]} {
+                set best [get_full_name $pin]
+            }
+        }
+        if {$best eq ""} continue
+
+        set chosen ""
+        set reach $hold
+        set spare ""
+        foreach cell $delay_cells {
+            begin_trial
+            insert_buffer -buffer_cell $cell -load_pins [list $best] -buffer_name hold_try -net_name hold_try
+            set new_hold [get_property [get_pins $end] slack_min]
+            set new_setup [get_property [get_pins $end] slack_max]
+            end_trial -undo
+            if {$new_setup < min($setup, 0.0) || $new_hold <= $hold} continue
+            if {$new_hold >= 14 ? ($reach < 14 || $new_setup > $spare) : ($reach < 14 && $new_hold > $reach)} {
+                set chosen $cell
+                set reach $new_hold
+                set spare $new_setup
+            }
+        }
+        if {$chosen eq ""} continue
+        insert_buffer -buffer_cell $chosen -load_pins [list $best] -buffer_name hold_mend_$mended -net_name hold_mend_$mended
+        incr mended
+        puts [format "eco: %s holds %.1f ps with %s at %s" $end [get_property [get_pins $end] slack_min] $chosen $best]
+    }
+    if {$mended == $before} break
+}
+puts "eco: $mended ends mended by a delay cell"
+
 # Unchanged cells are locked while the new and resized ones are legalized.
 set locked {}
 foreach inst [$block getInsts] {
@@ -92,6 +142,9 @@ puts "eco: [dict size $changed] cells new, resized or moved; $touched nets route
 global_route -end_incremental -congestion_report_file $::env(BUILD)/6_final.congestion.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
     -output_drc $::env(BUILD)/6_final.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+
+# Rings of wire on a few clock leaves, which the wiring check counts as faults, are opened.
+finish_route
 
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
