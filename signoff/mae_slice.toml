@@ -29,6 +29,12 @@ model = ["models/fakeram7_64x256.v"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.v"]
 
+# Outputs that are constant by the specification (Interface, memory-controller and cipher links)
+[[allow]]
+what = "constant_output"
+names = ["cph_req_epoch", "mc_trreq_addr[23]", "mc_trreq_addr[24]", "mc_trreq_addr[25]", "mc_twreq_addr[23]", "mc_twreq_addr[24]", "mc_twreq_addr[25]"]
+reason = "the epoch bit stays 0 until the re-key revision, and bits 25 to 23 of a tag-block address are the tag region's fixed base 0x2000000"
+
 # Port budgets of the slice, derived from the top's in the specification (Timing budget)
 [[timing.port]]
 name = ["xb_req_*"]
