@@ -191,6 +191,7 @@ if {![llength $slices]} {
     finish
 }
 set worst 0.0
+set worst_slice none
 set wrong {}
 set lines {}
 foreach slice $slices {
@@ -216,7 +217,10 @@ foreach slice $slices {
     set mean [expr {($top_count * $top_mean + $slice_count * $seen_mean) / double($top_count + $slice_count)}]
     set off [tcl::mathfunc::max [expr {abs($top_low - $mean)}] [expr {abs($top_high - $mean)}] \
         [expr {abs($seen_low - $mean)}] [expr {abs($seen_high - $mean)}]]
-    set worst [expr {max($worst, $off)}]
+    if {$off > $worst} {
+        set worst $off
+        set worst_slice $slice
+    }
     if {$off > $window} { lappend wrong [format "%s %.1f ps" $slice $off] }
     set pin_slew [get_property $clock_pin slew_max_rise]
     lappend lines [format "%s: clock pin at %.1f ps with %.1f ps of slew, the slice's registers at %.1f to %.1f ps (its crossbar registers %.1f to %.1f), the top's %d facing them at %.1f to %.1f; %.1f ps from their joint mean of %.1f" \
@@ -225,6 +229,6 @@ foreach slice $slices {
 }
 foreach line $lines { puts "check_clocks: $line" }
 check $item/levels [expr {![llength $wrong] && [llength $lines] == [llength $slices]}] \
-    [format "%d slices, crossbar registers of both levels at most %.1f ps from their joint mean (at most %.1f); wrong: %s" \
-        [llength $slices] $worst $window [listed $wrong]]
+    [format "%d slices, crossbar registers of both levels at most %.1f ps from their joint mean (at most %.1f), worst at %s; wrong: %s" \
+        [llength $slices] $worst $window $worst_slice [listed $wrong]]
 finish

@@ -119,7 +119,7 @@ check-case-layers-slice:
 check-case-clocks-slice:
 	@$(call case_check,clocks_slice_leaf,$(call slice_clock_env,SS) FIGURES=$(CHECKS_BUILD)/case_clocks.txt,tests/check_clocks.tcl,^FAIL clocks/slice_SS: .* [1-9][0-9]* without a clock arrival)
 check-case-clocks-levels: check-clocks-slice-SS
-	@$(call case_check,clocks_top_late_slice,$(call top_clock_env,SS) FIGURES=$(CHECKS_BUILD)/case_clocks.txt,tests/check_clocks.tcl,^FAIL clocks/top_SS/levels: .*u_slice3)
+	@$(call case_check,clocks_top_late_slice,$(call top_clock_env,SS) FIGURES=$(CHECKS_BUILD)/case_clocks.txt,tests/check_clocks.tcl,^FAIL clocks/top_SS.*/levels: .*worst at u_slice3;)
 
 CHECK_OWN_CASES := check-floorplan-case check-case-slvt check-case-utilization check-case-outline check-case-channels \
 	check-case-keepout-cell check-case-keepout-wires check-case-keepout-rows check-case-pins-slice-side \
