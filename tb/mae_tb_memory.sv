@@ -269,7 +269,9 @@ module mae_tb_memory
       rreq_ready <= !hold && !chance(random_state, mc_stall_percent[SLICE]);
       wreq_ready <= !hold && !chance(random_state, mc_stall_percent[SLICE]);
       trreq_ready <= !hold && !chance(random_state, mc_stall_percent[SLICE]);
-      twreq_ready <= !hold && !chance(random_state, mc_stall_percent[SLICE])
+      twreq_ready <= !hold && (mc_twreq_ready_every[SLICE] == 0
+                               || (cycle + 1) % mc_twreq_ready_every[SLICE] == 0)
+                     && !chance(random_state, mc_stall_percent[SLICE])
                      && !(mc_twreq_stall_percent[SLICE] > 0
                           && chance(random_state, mc_twreq_stall_percent[SLICE]));
     end

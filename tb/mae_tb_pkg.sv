@@ -42,6 +42,7 @@ package mae_tb_pkg;
   int mc_gap_percent[SLICES] = '{0, 0, 0, 0, 0, 0};
   longint mc_hold_until[SLICES] = '{0, 0, 0, 0, 0, 0};
   int mc_twreq_stall_percent[SLICES] = '{0, 0, 0, 0, 0, 0};
+  int mc_twreq_ready_every[SLICES] = '{0, 0, 0, 0, 0, 0};
   int cph_latency_min[SLICES] = '{1, 1, 1, 1, 1, 1};
   int cph_latency_max[SLICES] = '{8, 8, 8, 8, 8, 8};
   int cph_stall_percent[SLICES] = '{0, 0, 0, 0, 0, 0};

@@ -1,4 +1,4 @@
-# Testbench of tupiza_mae: every run in Verilator, and in the four-state simulator
+# Testbench of tupiza_mae: every run in Verilator and in the four-state simulator, and coverage
 
 TB_DIR := build/tb
 TB_RTL = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) tb/ICGx1_ASAP7_75t_R.v

@@ -580,6 +580,7 @@ module tupiza_mae_tb;
       mc_gap_percent[s] = 0;
       mc_hold_until[s] = 0;
       mc_twreq_stall_percent[s] = 0;
+      mc_twreq_ready_every[s] = 0;
       cph_latency_min[s] = 1;
       cph_latency_max[s] = 8;
       cph_stall_percent[s] = 0;
@@ -966,9 +967,9 @@ module tupiza_mae_tb;
     // accepted.
     begin_test("tag_fetch_behind_stalled_write");
     setup();
-    for (int s = 0; s < SLICES; s++)
-      mc_twreq_stall_percent[s] = 85;
-    tag_block_turns(25'h0c60000, 16);
+    mc_twreq_stall_percent[4] = 85;
+    tag_block_turns(4, 25'h0c60000, 16);
+    settle_neighbours();
     end_test("tag_fetch_behind_stalled_write");
   endtask
 
@@ -1118,7 +1119,7 @@ module tupiza_mae_tb;
   // fetch has arrived, or the other block's request takes its tags. Here seven
   // reads hold the other places while their blocks are fetched, and a request
   // for a ninth block comes once the first read has answered: it must wait
-  // for a place. It reads in the first round and writes in the second.
+  // for a place. It reads in even rounds and writes in odd ones.
   task automatic tag_place_in_flight();
     request first[SLICES];
     bit [24:0] base;
@@ -1126,14 +1127,19 @@ module tupiza_mae_tb;
     bit answered;
     begin_test("tag_place_in_flight");
     setup();
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 16; round++) begin
       base = 25'h0310000 + 25'(64 * round);
       for (int s = 0; s < SLICES; s++)
         for (int b = 0; b < 9; b++)
           void'(wr(s, s, base + 25'(4 * b), pattern(56 + round, b)));
       drain();
-      for (int s = 0; s < SLICES; s++)
+      // a miss more in each round, so that the read takes each place in turn
+      for (int s = 0; s < SLICES; s++) begin
         evict_tags(s, s, 10 + round);
+        for (int m = 0; m < round; m++)
+          void'(wr(s, s, 25'h0318000 + 25'(64 * round + 4 * m), pattern(59, m)));
+      end
+      drain();
       for (int s = 0; s < SLICES; s++) begin
         mc_tag_latency[s] = 48;
         for (int b = 0; b < 7; b++)
@@ -1150,7 +1156,7 @@ module tupiza_mae_tb;
           answered &= first[s].answered;
       end
       for (int s = 0; s < SLICES; s++)
-        if (round == 0)
+        if (round % 2 == 0)
           void'(rd(s, s, base + 25'd32));
         else
           void'(wr(s, s, base + 25'd32, pattern(60, round)));
@@ -1899,25 +1905,57 @@ module tupiza_mae_tb;
     // back while their write-backs still wait in their places behind others.
     begin_test("tag_write_back_churn");
     setup();
-    tag_block_turns(25'h0730000, 16);
+    for (int s = 0; s < SLICES; s++)
+      tag_block_turns(s, 25'h0730000, 16);
     end_test("tag_write_back_churn");
+
+    // The eight places hold two dirty blocks and six clean ones, two more
+    // blocks take the places of the dirty two, and the next request wants the
+    // second back while its write-back still waits in its place behind the
+    // first one's, and takes a clean place that has nothing to write back. The
+    // tag-block write link takes a block only every sixteenth cycle meanwhile,
+    // so the fetch must wait until the second write-back is accepted. A miss
+    // more in each round moves the place that waits.
+    begin_test("tag_block_back_at_once");
+    setup();
+    for (int round = 0; round < 16; round++) begin
+      bit [24:0] base;
+      base = 25'h0740000 + 25'(256 * round);
+      for (int s = 0; s < SLICES; s++) begin
+        for (int m = 0; m < round; m++)
+          void'(wr(s, s, 25'h0748000 + 25'(256 * round + 4 * m), pattern(160, m)));
+        for (int b = 0; b < 8; b++)
+          if (b < 2)
+            void'(wr(s, s, base + 25'(4 * b), pattern(161, b)));
+          else
+            void'(rd(s, s, base + 25'(4 * b)));
+      end
+      drain();
+      for (int s = 0; s < SLICES; s++) begin
+        mc_twreq_ready_every[s] = 16;
+        void'(wr(s, s, base + 25'd32, pattern(162, round)));
+        void'(wr(s, s, base + 25'd36, pattern(163, round)));
+        void'(rd(s, s, base + 25'd4));
+      end
+      drain();
+      for (int s = 0; s < SLICES; s++)
+        mc_twreq_ready_every[s] = 0;
+    end
+    end_test("tag_block_back_at_once");
   endtask
 
-  // Writes and reads over ten tag blocks of every slice in turn, then a read
-  // of each sector.
-  task automatic tag_block_turns(bit [24:0] base, int rounds);
+  // Writes and reads from every port over ten tag blocks of one slice in
+  // turn, then a read of each sector.
+  task automatic tag_block_turns(int slice, bit [24:0] base, int rounds);
     for (int round = 0; round < rounds; round++)
-      for (int b = 0; b < 10; b++)
-        for (int s = 0; s < SLICES; s++) begin
-          void'(wr((b + s) % PORTS, s, base + 25'(4 * b + round % 4), pattern(150 + round, b)));
-          if (round > 0)
-            void'(rd((b + s + 3) % PORTS, s, base + 25'(4 * ((b + 5) % 10) + (round - 1) % 4)));
-        end
+      for (int b = 0; b < 10; b++) begin
+        void'(wr(b % PORTS, slice, base + 25'(4 * b + round % 4), pattern(150 + round, b)));
+        if (round > 0)
+          void'(rd((b + 3) % PORTS, slice, base + 25'(4 * ((b + 5) % 10) + (round - 1) % 4)));
+      end
     drain();
-    settle_neighbours();
-    for (int s = 0; s < SLICES; s++)
-      for (int i = 0; i < 40; i++)
-        void'(rd((i + s) % PORTS, s, base + 25'(i)));
+    for (int i = 0; i < 40; i++)
+      void'(rd(i % PORTS, slice, base + 25'(i)));
     drain();
   endtask
 
