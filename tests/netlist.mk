@@ -22,6 +22,13 @@ $(NETLIST_CHECKS)/tupiza_mae_%.v: $(CHECK_TOP_BUILD)/%.odb tests/flat_timing/top
 	mkdir -p $(@D)
 	TOP_DB=$< TOP_NETLIST=$@ $(call pnr,tests/flat_timing/top_netlist.tcl,$(@:.v=.log))
 
+# A routed stage that wrote no parasitics of its own is extracted here.
+CHECK_TOP_ROUTED := $(filter 7_route 8_final,$(CHECK_TOP_STAGE))
+$(NETLIST_CHECKS)/tupiza_mae_%.spef: $(CHECK_TOP_BUILD)/%.odb tests/flat_timing/top_netlist.tcl
+	mkdir -p $(@D)
+	TOP_DB=$< TOP_NETLIST=$(@:.spef=.v) TOP_SPEF=$@ RCX_RULES=$(RCX_RULES) \
+		$(call pnr,tests/flat_timing/top_netlist.tcl,$(@:.spef=.log))
+
 .PHONY: check-top-database
 check-top-database:
 	@test -n "$(CHECK_TOP_DB)" || { echo "FAIL no placed or routed database of the top in $(CHECK_TOP_BUILD)"; exit 1; }
@@ -139,7 +146,8 @@ FLAT_VT := L R SL
 FLAT_LIBS = $(foreach vt,$(FLAT_VT),$(call cell_libs,$(vt),$(FLAT_CORNER))) \
 	$(foreach macro,$(SLICE_MACROS),$(KIT_LIB)/$(macro).lib)
 FLAT_SLICE_SPEF ?= $(CHECK_SLICE_BUILD)/6_final.spef
-FLAT_TOP_SPEF = $(wildcard $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE).spef)
+FLAT_TOP_SPEF = $(if $(CHECK_TOP_ROUTED),$(firstword $(wildcard $(CHECK_TOP_BUILD)/$(CHECK_TOP_STAGE).spef) \
+	$(NETLIST_CHECKS)/tupiza_mae_$(CHECK_TOP_STAGE).spef))
 FLAT_TIMING = $(NETLIST_CHECKS)/flat_timing/$(CHECK_TOP_STAGE)
 STA := taskset -c $(CPUS) sta -no_init -no_splash -threads $(THREADS) -exit
 # A run that needs more memory than this stops with an error, and the kernel ends it first
@@ -151,6 +159,7 @@ FLAT_WAIT_MINUTES ?= 60
 
 .PHONY: flat-timing
 flat-timing: check-top-database
+	@test -z "$(FLAT_TOP_SPEF)" || test -f $(FLAT_TOP_SPEF) || $(NETLIST_MAKE) $(FLAT_TOP_SPEF)
 	@case "$(FLAT_CORNER)" in SS|FF) ;; *) echo "FAIL flat timing: FLAT_CORNER is SS or FF"; exit 1;; esac
 	@for file in $(CHECK_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_LIBS); do \
 	  test -f $$file || { echo "FAIL flat timing: no $$file"; exit 1; }; \
