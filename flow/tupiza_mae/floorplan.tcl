@@ -51,10 +51,12 @@ if {$channel > 12.0} { error "floorplan: channel of $channel um is over 12 um" }
 # The strip's M6 straps, two of 0.288 um in every 10.8 um with their spacing, take 6.5% of M6.
 # Wires keep 20.8 * 0.82 + 15.6 * 0.935 = 31.7 tracks per um of strip height.
 # The keep-out closes M4 over its 30 um, which costs 30 * 17.1 = 513 tracks at its cut.
-# With 80% of the remaining tracks for the buses (the rest serves the cells of the strip):
-#   (3,700 / 0.8 + 513) / 31.7 = 162 um.
+# The buses get half of the remaining tracks, the rest serving the cells of the strip and
+# the vias down to their pins: (3,700 / 0.5 + 513) / 31.7 = 250 um. With 80% (162 um)
+# global routing fitted, but the detailed router left over a million violations in the
+# bands of the ports and the columns.
 set bus_wires 3700
-set bus_share 0.8
+set bus_share 0.5
 set tracks_m4 [expr {1.0 / 0.048 * (1.0 - 2.0 / 11.25)}]
 set tracks_m6 [expr {1.0 / 0.064 * (1.0 - 2.0 * (0.288 + 0.064) / 10.8)}]
 set keepout_size 30.0

@@ -13,6 +13,10 @@ set_effort high
 # keep-out closes M1 to M5 over its square.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# At full capacity the global routes promised room that the detailed router could not
+# use, for the vias that every pin in the bands needs; they count on 75% of each layer.
+set_global_routing_layer_adjustment M2-M7 0.25
+
 # Nets that span over 50 um keep to M4 to M7, whose resistance is half that of M2 and M3
 # or less, as the placement's estimates took them; the strip's crossings then run on M4 and
 # M6 east-west. Repeaters that repairs add take the rule of their net.

@@ -30,8 +30,11 @@ set slices [lsort -dictionary [lmap inst [$block getInsts] {
     $inst getName
 }]]
 set strip_y [tcl::mathfunc::max {*}[lmap name $slices { [[$block findInst $name] getBBox] yMax }]]
-set port_band [expr {45 * $dbu}]
-set column_band [expr {35 * $dbu}]
+# The bands take two thirds of the strip, since bands of 45 and 35 um left the router over
+# a million violations in them, from the pins and the vias down to them; the middle keeps
+# room for the crossings and the keep-out.
+set port_band [expr {90 * $dbu}]
+set column_band [expr {80 * $dbu}]
 set edge_gap [expr {2 * $dbu}]
 
 proc sequential {inst} {
@@ -140,7 +143,7 @@ source [file dirname [info script]]/scan.tcl
 # to spare the low-threshold share.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.4 -pad_left 2 -pad_right 2
 
 # The slices drive their ports with cells sized for a short wire (their views give 450 ps
 # of slew into 40 fF), so each slice output that leaves for the strip gets a strong buffer

@@ -37,6 +37,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     }]]
     note $summary [format "%s: slice clock pins at %s ps (late, slowest corner)" $stage \
         [join [lmap name $slices { format %.1f [get_property [get_pins $name/clk] arrival_max_rise] }] " "]]
+    set times {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        lappend times [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] arrival_max_rise]
+    }
+    set times [lsort -real $times]
+    note $summary [format "%s: the top's %d registers clocked at %.1f to %.1f ps, mean %.1f, 98%% within %.1f ps (late, slowest corner)" \
+        $stage [llength $times] [lindex $times 0] [lindex $times end] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [expr {[lindex $times [expr {int(0.99 * [llength $times])}]] - [lindex $times [expr {int(0.01 * [llength $times])}]]}]]
     set worst 0.0
     set where ""
     set count 0
