@@ -292,9 +292,9 @@ open and carry the test that would show them.
      - Proposed: a grant names its port and takes the oldest ungranted
        response to that port, which keeps the order within each port.
        Not made yet.
-     - ``test=review3`` (``t3_two_ports``, ``t3_six_ports``): fail, 494 and
-       386 sectors per 1,000 cycles fed from two and from six ports, against
-       996.
+     - ``test=review3`` (``t3_two_ports``, ``t3_six_ports``) on the RTL of
+       commit 49c34f4: fail, 494 and 386 sectors per 1,000 cycles fed from two
+       and from six ports, against 996.
    * - T4
      - The completeness rule looks at one response only
      - With two responses to one port, the second granted in the cycle after
@@ -303,9 +303,10 @@ open and carry the test that would show them.
      - serious as written
      - Apply the completeness condition to both responses that a request can
        cover, as the port rule already does.
-     - ``test=review3`` (``t4_second_response_tag``): pass. Sixteen pairs of
-       reads from one port, the second of each tampered, at cipher latencies
-       of 1 and 8 cycles, and every tampered read answers ``AUTH_FAIL``.
+     - ``test=review3`` (``t4_second_response_tag``) on the RTL of commit
+       49c34f4: pass. Sixteen pairs of reads from one port, the second of each
+       tampered, at cipher latencies of 1 and 8 cycles, and every tampered read
+       answers ``AUTH_FAIL``.
    * - T5
      - The tree key can be sealed while zero
      - After a reset, a read from one port is accepted before another port's
@@ -315,10 +316,10 @@ open and carry the test that would show them.
      - serious
      - Hold reads and writes until both words of slot 0 have been written after
        the reset, then seal.
-     - ``test=review3`` (``t5_tree_key_sealed_at_zero``): fail. A read ahead
-       of the key packets seals slot 0 at zero, and a level-0 line's old
-       counters under its present tag, with the old sector and tag block,
-       read back the old data with ``OKAY``.
+     - ``test=review3`` (``t5_tree_key_sealed_at_zero``) on the RTL of commit
+       49c34f4: fail. A read ahead of the key packets seals slot 0 at zero, and
+       a level-0 line's old counters under its present tag, with the old sector
+       and tag block, read back the old data with ``OKAY``.
    * - T6
      - Write queues sized without the tag-block wait
      - In a stream of writes whose tag blocks miss, a write waits about 18
@@ -327,10 +328,11 @@ open and carry the test that would show them.
      - serious
      - Size the queues for the tag-block wait, or let a write proceed on a
        partly valid tag block.
-     - ``test=review3`` (``t6_write_stream_tag_misses``): fail, 960 sectors
-       per 1,000 cycles for full writes whose tag blocks all miss, with the
-       tag-block link at 16 cycles and every keystream at 8, against 996.
-       ``test=streams`` gives 1,000 with keystreams at 1 to 8 cycles.
+     - ``test=review3`` (``t6_write_stream_tag_misses``) on the RTL of commit
+       49c34f4: fail, 960 sectors per 1,000 cycles for full writes whose tag
+       blocks all miss, with the tag-block link at 16 cycles and every
+       keystream at 8, against 996. ``test=streams`` gives 1,000 with
+       keystreams at 1 to 8 cycles.
    * - T7
      - Strip height from 3,700 wires
      - The buses hold 3,726 wires, which gives 163.1 um at the same track use,
@@ -359,6 +361,6 @@ open and carry the test that would show them.
      - minor
      - Require new cipher keys at every reset in the interface document, or
        add a reset generation to the cipher request.
-     - ``test=review3`` (``t10_keystream_after_reset``): fail. The cipher
-       model flags the keystream of a sector at ``{0, 1}`` requested again
-       after a reset.
+     - ``test=review3`` (``t10_keystream_after_reset``) on the RTL of commit
+       49c34f4: fail. The cipher model flags the keystream of a sector at ``{0,
+       1}`` requested again after a reset.
