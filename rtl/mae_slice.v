@@ -476,6 +476,7 @@ module mae_slice #(
     .twreq_valid     (twreq_valid),
     .twreq_ready     (twreq_ready),
     .twreq_pending   (mc_twreq_valid),
+    .twreq_pending_block (mc_twreq_addr[22:0]),
     .twreq_block     (twreq_block),
     .twreq_data      (twreq_data),
     .trdat_valid     (trdat_valid),

@@ -4,9 +4,10 @@
 // count on its block when it is allocated, which fetches the block on a miss;
 // a block is replaced only when it has no users, and a dirty block is written
 // back before its place fetches the new one. A fetch waits while the same
-// block is still being written back from another place. A new request may
-// not take the last place that holds no request still waiting for its
-// counter, so an overflow walk always finds a place for its children.
+// block is still being written back from another place or waits in the
+// memory link's output stage. A new request may not take the last place that
+// holds no request still waiting for its counter, so an overflow walk always
+// finds a place for its children.
 module mae_tag_buffer (
   input  wire         clk,
   input  wire         reset,
@@ -57,6 +58,7 @@ module mae_tag_buffer (
   output wire         twreq_valid,
   input  wire         twreq_ready,
   input  wire         twreq_pending,
+  input  wire [22:0]  twreq_pending_block,
   output wire [22:0]  twreq_block,
   output wire [255:0] twreq_data,
   input  wire         trdat_valid,
@@ -214,6 +216,9 @@ module mae_tag_buffer (
       leaving[q] = writeback[q] & (acquire_request ? (writeback_block[q] == acquire_request_block) : (writeback_block[q] == acquire_walker_block));
     end
   end
+  // A write-back that has left its place may still wait in the link's output
+  // stage, where the memory controller has not yet taken it.
+  wire pending_same = twreq_pending & (acquire_request ? (twreq_pending_block == acquire_request_block) : (twreq_pending_block == acquire_walker_block));
   reg [2:0] leaving_place;
   integer e;
   always @(*) begin
@@ -366,7 +371,7 @@ module mae_tag_buffer (
         error[victim_slot] <= 1'b0;
         dirty[victim_slot] <= 1'b0;
         need_fetch[victim_slot] <= 1'b1;
-        behind[victim_slot] <= |leaving;
+        behind[victim_slot] <= (|leaving) | pending_same;
         writeback[victim_slot] <= used[victim_slot] & dirty[victim_slot] & ~error[victim_slot];
         victim_pointer <= victim_slot + 3'd1;
       end
