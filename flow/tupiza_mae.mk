@@ -113,8 +113,9 @@ runs/tupiza_mae_placed.png: $(TOP_BUILD)/4_place.odb flow/tupiza_mae/picture.tcl
 
 runs/tupiza_mae_routed.png: $(TOP_BUILD)/8_final.odb flow/tupiza_mae/picture.tcl
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" SLICE_LEF=$(TOP_SLICE_LEF) \
-		PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_PNG=$@ \
+		PICTURE_DEF=$(TOP_BUILD)/8_final.def PICTURE_PNG=$(TOP_BUILD)/8_final.png \
 		$(call picture,flow/tupiza_mae/picture.tcl,$(TOP_BUILD)/picture_routed.log)
+	convert $(TOP_BUILD)/8_final.png -colors 64 $@
 
 .PHONY: top-synth top-slice-lef top-floorplan top-power top-pins top-place top-cts top-groute top-route top-final \
 	top-gds top-bumps top-picture top-picture-routed

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/tupiza_mae/synth.v"
-def = "build/tupiza_mae/6_final.def"
-gds = "build/tupiza_mae/6_final.gds"
+def = "build/tupiza_mae/8_final.def"
+gds = "build/tupiza_mae/8_final.gds"
 
 [[mode]]
 name = "func"
