@@ -128,7 +128,9 @@ puts "clock: registers behind gates at [show [column_means]] ps, free registers 
 foreach pass {1 2} {
     puts "clock: [trim $slice_pins slice_arrivals [latest [slice_arrivals]]] buffers even out the slice pins"
 }
-puts "clock: [trim $column_taps column_means [latest [column_means]]] buffers even out the columns"
+foreach pass {1 2} {
+    puts "clock: [trim $column_taps column_means [latest [column_means]]] buffers even out the columns"
+}
 foreach pass {1 2} {
     puts "clock: [trim $free_taps free_means [column_means]] buffers bring the free registers to those behind gates"
 }

@@ -117,7 +117,7 @@ foreach name $slices {
 # The chain starts near the slice's insertion less the leaves' own delay; once the leaves
 # stand, the balance adds to it or lets the slice pins wait.
 set insertion [slice_insertion]
-set chain_length [expr {int(round(($insertion - 170.0) / 20.0))}]
+set chain_length [expr {int(round(($insertion - 250.0) / 20.0))}]
 set net $root_net
 for {set stage 1} {$stage <= $chain_length} {incr stage} {
     set y [expr {$root_y - ($root_y - $register_trunk_y) * $stage / double($chain_length + 1)}]

@@ -30,11 +30,12 @@ set slices [lsort -dictionary [lmap inst [$block getInsts] {
     $inst getName
 }]]
 set strip_y [tcl::mathfunc::max {*}[lmap name $slices { [[$block findInst $name] getBBox] yMax }]]
-# The bands take two thirds of the strip, since bands of 45 and 35 um left the router over
-# a million violations in them, from the pins and the vias down to them; the middle keeps
-# room for the crossings and the keep-out.
-set port_band [expr {90 * $dbu}]
-set column_band [expr {80 * $dbu}]
+# Cells outside the fences stay out of them, so the crossings' repeaters and their wires
+# all run in the middle band: it takes two thirds of the strip, 170 um, which holds
+# 5,400 tracks for the 3,700 wires. A middle band of 80 um left the router over a million
+# violations along its edges.
+set port_band [expr {45 * $dbu}]
+set column_band [expr {35 * $dbu}]
 set edge_gap [expr {2 * $dbu}]
 
 proc sequential {inst} {
