@@ -141,6 +141,7 @@ check-four-state-case:
 # parasitics are read where its stage wrote them; before routing it has none, and before
 # its clock tree its registers are clocked through wires alone, which the summary states.
 FLAT_CORNER ?= SS
+FLAT_MODES ?= func shift
 FLAT_CORNER_NAME = $(if $(filter SS,$(FLAT_CORNER)),slow,fast)
 FLAT_VT := L R SL
 FLAT_LIBS = $(foreach vt,$(FLAT_VT),$(call cell_libs,$(vt),$(FLAT_CORNER))) \
@@ -165,7 +166,7 @@ flat-timing: check-top-database
 	  test -f $$file || { echo "FAIL flat timing: no $$file"; exit 1; }; \
 	done
 	@failed=0; \
-	for mode in func shift; do \
+	for mode in $(FLAT_MODES); do \
 	  out=$(FLAT_TIMING)/$(FLAT_CORNER)_$$mode; \
 	  mkdir -p $$out; rm -f $$out/summary.txt; \
 	  waited=0; \
