@@ -9,6 +9,11 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(SPEF)
 }
 
+# Hold is repaired here to 21 ps, beyond the slice's 14 ps margin. Sign-off's extraction
+# gives the long trunks of the gated subtrees more delay than this one does, and read
+# up to 7 ps less hold on registers behind them (13.7 ps where this one read 20.5).
+set hold_margin 21
+
 # Each cell's master, place and status, and each net's pins, as they stand before the
 # edits, so that afterwards only what changed is placed and routed again.
 set block [ord::get_db_block]
@@ -38,7 +43,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_cell_moves -skip_placing_again
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin 14 -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
 
 # Hold repair leaves an end under the margin where its register also ends a long path,
 # as the crossbar's grant into the response queue does. Such an end gets a delay cell
@@ -50,11 +55,11 @@ set delay_cells [lsort -unique [lmap cell [get_lib_cells */HB?xp67_ASAP7_75t_*] 
 set mended 0
 for {set round 0} {$round < 4} {incr round} {
     set before $mended
-    foreach path [find_timing_paths -path_delay min -slack_max 14 -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
         set end [get_full_name [get_property $path endpoint]]
         set setup [get_property [get_pins $end] slack_max]
         set hold [get_property [get_pins $end] slack_min]
-        if {$hold >= 14} continue
+        if {$hold >= $hold_margin} continue
         set best ""
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -75,7 +80,7 @@ for {set round 0} {$round < 4} {incr round} {
             set new_setup [get_property [get_pins $end] slack_max]
             end_trial -undo
             if {$new_setup < min($setup, 0.0) || $new_hold <= $hold} continue
-            if {$new_hold >= 14 ? ($reach < 14 || $new_setup > $spare) : ($reach < 14 && $new_hold > $reach)} {
+            if {$new_hold >= $hold_margin ? ($reach < $hold_margin || $new_setup > $spare) : ($reach < $hold_margin && $new_hold > $reach)} {
                 set chosen $cell
                 set reach $new_hold
                 set spare $new_setup
