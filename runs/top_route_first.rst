@@ -6,7 +6,7 @@ slice's timing views at every stage (slow and fast corners), builds its own
 clock structure, and runs global and detailed routing, fill, extraction and a
 GDS merged with the slice's. The slice is the routed one of slice_route_first
 (154.2 x 328.3 um). All runs used ``CPUS=4-7 THREADS=4`` in
-``build/tupiza_mae``. Detailed routing did not converge in either of the two
+``build/tupiza_mae``. Detailed routing did not converge in any of the three
 runs below, so this pass gives no routed result.
 
 Placement
@@ -63,7 +63,7 @@ insertion comes from the slow view, 410 and 502 ps for the earliest and latest
 register at 20 ps of slew, so the aim is 479 ps. The balance runs again on the
 global routes, whose clock wires came out 20 to 25% slower than the estimates.
 
-.. list-table:: Clock of run B at SS (late arrivals)
+.. list-table:: Clock of run C at SS (late arrivals)
    :header-rows: 1
 
    * - stage
@@ -72,20 +72,20 @@ global routes, whose clock wires came out 20 to 25% slower than the estimates.
      - registers after slice pins
      - worst clock slew (ps)
    * - clock tree
-     - 515 to 526
-     - 855 to 1,103, mean 1,020, 98% within 128
-     - 490
-     - 95
+     - 512 to 522
+     - 871 to 1,057, mean 1,004, 98% within 110
+     - 480
+     - 100
    * - global route
-     - 611 to 622
-     - 922 to 1,233, mean 1,109, 98% within 147
-     - 478
-     - 154
+     - 589 to 612
+     - 979 to 1,281, mean 1,142, 98% within 169
+     - about 540
+     - 158
    * - detailed route
-     - 601 to 620
-     - 912 to 1,135, mean 1,068, 98% within 105
-     - about 460
-     - 99
+     - 598 to 624
+     - 979 to 1,161, mean 1,107, 98% within 105
+     - about 495
+     - 111
 
 The balance holds at the mean, but the insertion of over a nanosecond costs
 the crossings about 100 ps in derates, and the registers behind each gate
@@ -95,11 +95,14 @@ met at SS.
 Stages
 ------
 
-Run A kept the 162 um strip (commits 239f948 and dc0518c, figures in
-``build/tupiza_mae/dev/*.try*``). Run B gave the crossbar half of the strip's
-tracks, a 250 um strip on a 987.6 x 583.2 um die, with wider port and column
-bands and global routing on 75% of each layer (commit 7a04faf, logs
-``build/tupiza_mae/4_place.log`` to ``8_final.log``).
+Run A kept the 162 um strip (commits 239f948 and dc0518c). Run B gave the
+crossbar half of the strip's tracks, a 250 um strip on a 987.6 x 583.2 um die,
+with port and column bands of 90 and 80 um and global routing on 75% of each
+layer (commit 7a04faf). Run C kept that strip with bands of 45 and 35 um
+again, so that the crossings have a middle band of 170 um (commit 32c36d4).
+Figures of runs A and B are kept in ``build/tupiza_mae/dev``, those of run C
+in ``build/tupiza_mae/4_place.log`` to ``8_final.log`` and the stages'
+``.summary`` files.
 
 .. list-table::
    :header-rows: 1
@@ -140,39 +143,63 @@ bands and global routing on 75% of each layer (commit 7a04faf, logs
      - -637 ps / -5,427 ns
      - -53.3 ps
      - 1,285,847
+   * - C, placement
+     - -233 ps / -635 ns
+     - -
+     - -
+   * - C, clock tree
+     - -308 ps / -2,188 ns
+     - -6.9 ps
+     - -
+   * - C, global route
+     - -598 ps / -6,610 ns
+     - -10.0 ps
+     - 5,055 tracks on 75% of each layer
+   * - C, detailed route
+     - -674 ps / -7,004 ns
+     - -25.4 ps
+     - 1,281,890
 
-Each stage took 3 to 9 minutes. The detailed router stopped after its first
-round both times, having found that the layout does not close::
+Placement takes about 4 minutes, the clock tree 7 to 9, global routing 5 to 7,
+detailed routing 7 to 14, and the final stage and the GDS 2 each. The detailed
+router stopped after its first round every time, having found that the layout
+does not close::
 
-    Number of violations = 1285847.
-    1285847 violations are left after 0 rounds; this layout does not close.
-    Why: 212640 nets met in far more places than rounds can part.
+    Number of violations = 1281895.
+    1281895 violations are left after 0 rounds; this layout does not close.
+    Why: 205810 nets met in far more places than rounds can part.
 
-Most are shorts (676,000), end-of-line keep-outs (254,000) and cut spacing
-(180,000), on M4 to M6. In run A they sat in the port and column bands; in run
-B they moved to the edges of the middle band (y 380 to 440 um and 480 to
-520 um), while global routing reported 25% of the resources used and 0.3% of
-the die over what detailed routing can fill. The picture of run B shows why.
-The east-west wires of the crossings fill the middle band from end to end and
-leave the bands above and below nearly empty, and the crossings' repeaters
-stand in that same band, so every repeater's pins need vias down through the
-buses. A taller strip and lower density did not change that. Extraction of run B
-refused the shorts (75,194 faults), so there is no SPEF; the final DEF and the
-merged GDS of run B exist only to try the stages and the picture
-(``runs/tupiza_mae_routed.png``).
+Most are shorts (660,000), end-of-line keep-outs (260,000) and cut spacing
+(182,000), on M4 to M6. They follow the port and column bands: in runs A and C
+they lie inside the bands (y 340 to 380 um and 500 to 580 um in run C, with
+fewer than 400 in every 20 um of the middle band), in run B along the bands'
+inner edges. Global routing meanwhile reported 25% of the resources used and
+under half a percent of the die over what detailed routing can fill, so the
+global routes do not foretell the detailed router in the bands. A taller
+strip, lower density and wider bands did not change the count. Extraction
+refused the shorts (75,568 faults in run C), so there is no SPEF; the final
+DEF and the merged GDS of run C (1.2 GB, 987.6 x 583.2 um) exist only to try
+those stages, and ``runs/tupiza_mae_routed.png`` shows that layout.
 
 What is open
 ------------
 
-Detailed routing of the top is the first item. The next run spreads the
-crossings over the whole strip height (their nets assigned to the fence bands'
-layers too, or the middle band's repeaters in soft fences beside the buses
-rather than under them), routes one column alone first to see what the
-detailed router cannot place, and checks that the crossbar's buses stay single
-wires to all six columns rather than the repeater trees that repair builds per
-column. Timing stays far from met. The crossings
-need about 1 ns on the global routes against 740 ps, the clock's insertion of
-a nanosecond adds about 100 ps of derate, hold into port 3's request buffers
-misses by the in-top skew, and the slice's own misses show at its ports. The
-slice flow's clock slew at SS (66.8 ps) and the top's (99 ps) are both over
-the limit. The other place-and-route tool was not tried on the detailed route.
+Detailed routing of the top is the first item. Each column's landing buffers
+take the six ports' buses (about 2,000 wires) into a band of 35 um, and each
+port sends its own to all six columns, so the bands carry the pins and vias of
+the whole crossbar. The next run routes one column band alone to see which
+rule and which nets the detailed router cannot serve, tries the bands without
+the M7 straps and the M5 straps' via landings over them, and checks that each
+bus stays one wire to all six columns rather than the repeater trees that
+repair builds per column.
+
+Timing stays far from met. The worst paths are the crossings, such as
+``u_port2.u_request.send_payload_n[97]`` into column 5's landing buffer
+(-674 ps at SS) and slice 4's response into port 0 (-599 ps), which take about
+1 ns on the routes against 740 ps. The clock's insertion of a nanosecond adds
+about 100 ps of derate to them. Hold misses at a few inputs that reach
+registers later than the registers' mean (``l2_1_rsp_ready`` -25.4 ps at FF),
+the reset input misses recovery into the synchronizer by 290 ps at SS, and the
+slice's own misses show at its memory ports. The clock slew at SS is 111 ps
+at the top, and 66.8 ps in the slice, both over the limit of 60 ps. The other
+place-and-route tool was not tried on the detailed route.
