@@ -49,8 +49,8 @@ repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_aga
 # as the crossbar's grant into the response queue does. Such an end gets a delay cell
 # on the pin along its hold path with the most setup slack, so the long path keeps
 # its slack. Each delay cell of each threshold flavour is tried and taken back; of
-# those that keep the end free of a setup miss, the one that reaches the margin with
-# the most setup slack left is kept, or else the one that comes closest.
+# those that add no setup miss at the end or through the pin, the one that reaches
+# the margin with the most setup slack left is kept, or else the one that comes closest.
 set delay_cells [lsort -unique [lmap cell [get_lib_cells */HB?xp67_ASAP7_75t_*] { get_name $cell }]]
 set mended 0
 for {set round 0} {$round < 4} {incr round} {
@@ -69,6 +69,7 @@ for {set round 0} {$round < 4} {incr round} {
             }
         }
         if {$best eq ""} continue
+        set through [get_property [get_pins $best] slack_max]
 
         set chosen ""
         set reach $hold
@@ -78,8 +79,9 @@ for {set round 0} {$round < 4} {incr round} {
             insert_buffer -buffer_cell $cell -load_pins [list $best] -buffer_name hold_try -net_name hold_try
             set new_hold [get_property [get_pins $end] slack_min]
             set new_setup [get_property [get_pins $end] slack_max]
+            set new_through [get_property [get_pins $best] slack_max]
             end_trial -undo
-            if {$new_setup < min($setup, 0.0) || $new_hold <= $hold} continue
+            if {$new_setup < min($setup, 0.0) || $new_through < min($through, 0.0) || $new_hold <= $hold} continue
             if {$new_hold >= $hold_margin ? ($reach < $hold_margin || $new_setup > $spare) : ($reach < $hold_margin && $new_hold > $reach)} {
                 set chosen $cell
                 set reach $new_hold
