@@ -1,5 +1,5 @@
 Slice: the flow's side of timing closure
-=======================================
+========================================
 
 These runs changed the slice's clock tree, hold repair and parasitics, and added
 an ECO round on the routed database, first on the RTL of ef486f9 and then on
@@ -295,9 +295,12 @@ Open
   where the worst is under 55 ps, and the constraints set no limit on clock
   paths.
 - Sign-off's clock check (the registers at ports against the mean arrival, and
-  the slew at clock pins) had not ended on runs 4 and 5 after an hour and was
-  left unchecked. The tree spreads the registers' arrivals over 65 ps at SS,
-  so registers at ports may lie beyond the 37 ps that it allows.
+  the slew at clock pins) is unchecked on 609293f. On run 4 it was still
+  running after 35 minutes when the machine ran out of memory and the run was
+  killed, and on run 5 it had not ended when this was written. The tree
+  spreads the registers' arrivals over 65 ps at SS, so registers at ports may
+  lie beyond the 37 ps that the check allows. The sdc, constrained and
+  exceptions checks come after it and are unchecked too.
 
 Sign-off on run 5 keeps the 14 ps hold margin at every corner (18.8 ps at FF,
 32.6 ps at TT, 49.8 ps at SS, and 49.8 ps in scan shift at SS), passes its
