@@ -15,6 +15,10 @@ TOP_DONT_USE := $(filter-out DFFASRHQN*,$(DONT_USE))
 
 # The crossbar's one-cycle crossings need the fast flavours too; SLVT stays under 28% of cells.
 TOP_VT ?= L R SL
+
+# The crossings' repeaters are many, and with SLVT buffers the top reached 43% SLVT, so the
+# layout's buffers and inverters keep to the other flavours.
+TOP_LAYOUT_DONT_USE := BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
 TOP_LIBS := $(foreach vt,$(TOP_VT),$(call cell_libs,$(vt),SS))
 TOP_LIBS_FF := $(foreach vt,$(TOP_VT),$(call cell_libs,$(vt),FF))
 TOP_CELL_LEFS := $(foreach vt,$(TOP_VT),$(call cell_lef,$(vt)))
@@ -46,7 +50,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/files.f $(TOP_SDC) tools/synth.tcl
 # layout stages
 TOP_ENV = BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(TOP_CELL_LEFS)" SLICE_LEF=$(TOP_SLICE_LEF) \
-	LIBS="$(TOP_LIBS)" SLICE_LIBS="$(TOP_SLICE_LIBS)" DONT_USE="$(TOP_DONT_USE)" \
+	LIBS="$(TOP_LIBS)" SLICE_LIBS="$(TOP_SLICE_LIBS)" DONT_USE="$(TOP_DONT_USE) $(TOP_LAYOUT_DONT_USE)" \
 	RC_TCL=$(RC_TCL) TRACKS_TCL=$(TRACKS_TCL)
 
 $(TOP_SLICE_LEF): $(TOP_SLICE_DB) flow/tupiza_mae/slice_abstract.tcl

@@ -254,7 +254,8 @@ estimate_parasitics -placement
 # now, pad an end with one cell where buffers would take two or three.
 repair_design
 repair_timing -setup
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L \
+    HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose -report_file_name $::env(BUILD)/5_cts.check.rpt

@@ -5,7 +5,8 @@ read_db $::env(START)
 read_sdc $::env(TOP_SDC)
 source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L \
+    HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L}
 set_wire_rc -clock -layer M5
 set_effort high
 

@@ -16,7 +16,8 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
 
 # Rounds of repair on extracted wires, each routed again; hold keeps the margin of the
 # stages before.
-unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L \
+    HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L}
 set_extraction_rules_file $::env(RCX_RULES)
 if {$::env(REPAIR_ROUNDS) > 0} {
     repair_routed_timing -rounds $::env(REPAIR_ROUNDS) -hold_margin 5 -extract_args {-for_timing} \
