@@ -34,6 +34,34 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Clock pins of registers and gates are held to 60 ps of slew at TT, about 66 ps at SS.
+# A few gates of drive eight behind the largest leaf buffers reached 62 ps at TT once
+# routed, so a leaf buffer with a clock pin over 64 ps at SS takes the next size.
+set leaf_sizes {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set resized 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {![regexp {^(SDFH|ICG|fakeram)} $master]} continue
+        set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    if {$driver eq "" || $worst <= 64} continue
+    set size [lsearch $leaf_sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $leaf_sizes] - 1} continue
+    $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$size + 1}]]]
+    incr resized
+}
+puts "eco: $resized clock leaf buffers take the next size"
+
 # repair
 # Cells that stand stay where they are: the repairs size, buffer and pad, and the new
 # cells find places in the gaps.
