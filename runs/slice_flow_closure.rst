@@ -90,6 +90,10 @@ Other changes
   opens rings of wire on clock leaves (eight were counted as wiring faults),
   fills, connects the supplies, and writes the final database, DEF, netlist and
   parasitics that the GDS, the views and sign-off read.
+- Clock leaf buffers whose register or gate clock pins pass 64 ps of slew at
+  SS take the next size in the ECO round. Routed, a few clock gates of drive
+  eight reached 62 ps at TT against sign-off's 60 ps; five buffers sized up
+  brought the worst to 59.6 ps.
 - Hold ends that repair leaves under the margin because their register also
   ends a tight setup path get a delay cell, chosen by trial among the kit's
   delay cells, on the pin of their hold path with the most setup slack. The
@@ -252,6 +256,14 @@ Runs
      - 18.8 ps
      - -
      - -
+   * - 6, clock leaves sized up in the ECO round (slice_flow_h21c)
+     - ECO (final)
+     - -24.8 ps / -3.2 ns
+     - +55.7 ps
+     - 47.7 ps
+     - 17.7 ps
+     - 312 to 377 ps (209 to 263), 65 ps
+     - 158,922, 18.4%
 
 Insertion is the spread of the registers' clock arrivals at each corner without
 the derates, taken after repair; it includes the registers that repair moved in
@@ -288,19 +300,20 @@ Tried and dropped
 Open
 ----
 
-- SS setup misses by about 24 ps on the merge buffer's paths above, which are
-  the RTL's.
+- SS setup misses by about 24 ps on the merge buffer's paths and the grant
+  input above, which need a change in the RTL or in the grant's budget.
 - The trunks of the gated subtrees carry up to 106 ps of slew at TT on their
-  buffer inputs. Sign-off limits only the registers' clock pins (60 ps at TT),
-  where the worst is under 55 ps, and the constraints set no limit on clock
-  paths.
+  buffer inputs. Sign-off limits only the clock pins of registers and gates
+  (60 ps at TT), where the worst is 59.6 ps on run 6, and the constraints set
+  no limit on clock paths.
 - Sign-off's clock check (the registers at ports against the mean arrival, and
   the slew at clock pins) is unchecked on 609293f. On run 4 it was still
   running after 35 minutes when the machine ran out of memory and the run was
-  killed, and on run 5 it had not ended when this was written. The tree
-  spreads the registers' arrivals over 65 ps at SS, so registers at ports may
-  lie beyond the 37 ps that the check allows. The sdc, constrained and
-  exceptions checks come after it and are unchecked too.
+  killed, and on run 5 it was stopped for run 6. The sdc, constrained and
+  exceptions checks come after it and are unchecked too. The flow's own
+  reading of run 5 puts the 2,517 registers on port paths within 28.7 ps of
+  the mean arrival at SS and 22.5 ps at FF (the check allows 37 ps), and the
+  registers' and gates' clock pins at most 59.6 ps of slew at TT on run 6.
 
 Sign-off on run 5 keeps the 14 ps hold margin at every corner (18.8 ps at FF,
 32.6 ps at TT, 49.8 ps at SS, and 49.8 ps in scan shift at SS), passes its
