@@ -10,8 +10,8 @@ foreach corner $::env(CORNERS) {
 }
 
 # Hold is repaired here to 21 ps, beyond the slice's 14 ps margin. Sign-off's extraction
-# gives the long trunks of the gated subtrees more delay than this one does, and read
-# up to 7 ps less hold on registers behind them (13.7 ps where this one read 20.5).
+# gives the long trunks of the gated subtrees more delay than this one does, so it
+# reads up to 7 ps less hold on registers behind them (13.7 ps where this one read 20.5).
 set hold_margin 21
 
 # Each cell's master, place and status, and each net's pins, as they stand before the
