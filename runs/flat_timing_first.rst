@@ -112,17 +112,19 @@ buffers add 4,891 setup failures at up to -602 ps, which the top alone sees only
 through the slices' timing views.
 
 Across the boundary, paths from the top's landing buffers into a slice's request
-skid registers miss hold: 26 endpoints by up to 32.3 ps at SS, and 1,704 by up
-to 58.4 ps at FF, where the slice alone keeps 8.9 ps and the top alone 15.1 ps
-short. This is the case that the slice's hold margin was meant to cover, and it
-is not covered yet. At FF nothing inside a slice misses setup or hold, as alone
-(6.3 and 8.9 ps), and the top's setup misses are again the crossings and the
-slices' responses into the ports (-201.1 ps). The port-to-slice hold misses (memory read data
-into the slices, -126.5 ps) come from the port budgets: flat, the mean clock
-arrival that the constraints count from is taken over the slices' registers too,
-so it lies about 260 ps before the top's own mean of 1,015 ps, and the inputs that
-go straight into a slice look early. These paths are judged by each level's own
-constraints, and the flat figure for them is not a finding.
+skid registers miss hold: 26 endpoints by up to 32.3 ps at SS, and 1,704 by up to
+58.4 ps at FF, where the slice alone keeps 8.9 ps and the top alone misses by 15.1
+ps inside itself. This is the case that the slice's hold margin was meant to
+cover, and it is not covered yet. At FF nothing inside a slice misses setup or
+hold, as alone (6.3 and 8.9 ps), and the top's setup misses are again the
+crossings and the slices' responses into the ports (-201.1 ps).
+
+The port-to-slice hold misses (memory read data into the slices, -126.5 ps at SS)
+come from the port budgets: flat, the mean clock arrival that the constraints
+count from is taken over the slices' registers too, so it lies about 260 ps before
+the top's own mean of 1,015 ps, and the inputs that go straight into a slice look
+early. These paths are judged by each level's own constraints, and the flat figure
+for them is not a finding.
 
 In shift mode OpenSTA passes no clock edge through a clock gate whose test enable
 is held at 1, so the registers behind gates are not timed in either level's shift
