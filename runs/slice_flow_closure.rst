@@ -264,6 +264,14 @@ Runs
      - 17.7 ps
      - 312 to 377 ps (209 to 263), 65 ps
      - 158,922, 18.4%
+   * - 6, sign-off's parasitics
+     - final
+     - -23.0 ps / -0.79 ns
+     - +57.5 ps
+     - 45.6 ps
+     - 16.1 ps
+     - -
+     - -
 
 Insertion is the spread of the registers' clock arrivals at each corner without
 the derates, taken after repair; it includes the registers that repair moved in
@@ -309,7 +317,7 @@ Open
 - Sign-off's clock check (the registers at ports against the mean arrival, and
   the slew at clock pins) is unchecked on 609293f. On run 4 it was still
   running after 35 minutes when the machine ran out of memory and the run was
-  killed, and on run 5 it was stopped for run 6. The sdc, constrained and
+  killed, and on run 5 it was stopped to make room for run 6. The sdc, constrained and
   exceptions checks come after it and are unchecked too. The flow's own
   reading of run 5 puts the 2,517 registers on port paths within 28.7 ps of
   the mean arrival at SS and 22.5 ps at FF (the check allows 37 ps), and the
@@ -319,6 +327,12 @@ Sign-off on run 5 keeps the 14 ps hold margin at every corner (18.8 ps at FF,
 32.6 ps at TT, 49.8 ps at SS, and 49.8 ps in scan shift at SS), passes its
 electrical, parasitics and corner checks, and misses setup only at SS, by
 24.2 ps. TT setup is met by 58 ps.
+
+Sign-off's run on run 6 stopped after its extraction, when the machine was
+short of memory, and was not repeated. Its parasitics, read into the flow's
+timer, give run 6 the figures in the table's last row. The same reading of
+run 5 gave 16.7 ps of FF hold and -22.8 ps of SS setup, where sign-off itself
+read 18.8 and -24.2 ps, so run 6 is expected to keep the margin too.
 
 Run times on four cores of a loaded machine, on 609293f: synthesis 20 s,
 floorplan 5 s, placement 1 min, clock tree and repair 2.3 min, global route 1.2
