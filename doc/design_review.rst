@@ -241,11 +241,14 @@ request follows the grant timing of the crossbar, tag blocks have their own
 links, configuration rides the request path, the slice is 150 um wide and
 324 um tall, and the overflow walk runs at every level. A third round worked
 cases through the specification and the interface document alone, as they
-stand at commit 6c0f36e. The testbench's ``test=review3`` covers T1 to T3.
-It runs in ``make bench`` but not among the sign-off command's runs, since the
-mutants need every sign-off run to pass. Results are on the RTL of commit
-ef486f9. T1 is fixed, T2 passes, and T3 still fails. The other findings are
-open and carry the test that would show them.
+stand at commit 6c0f36e. The testbench's ``test=review3`` holds the cases of
+T1 to T6 and T10, and a case that the bench found beside them
+(``tag_fetch_behind_stalled_write``: a tag block fetched again while its
+write-back still waited in the memory link's output stage, fixed at commit
+f2c4dfb). It runs in ``make bench`` but not among the sign-off command's runs,
+since the mutants need every sign-off run to pass. On the RTL of commit f2c4dfb
+T1 is fixed, T2 and T4 pass, and T3, T5, T6 and T10 fail. T7 to T9 concern the
+layout and carry the run that would show them.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +296,7 @@ open and carry the test that would show them.
        response to that port, which keeps the order within each port.
        Not made yet.
      - ``test=review3`` (``t3_two_ports``, ``t3_six_ports``) on the RTL of
-       commit 49c34f4: fail, 494 and 386 sectors per 1,000 cycles fed from two
+       commit f2c4dfb: fail, 494 and 386 sectors per 1,000 cycles fed from two
        and from six ports, against 996.
    * - T4
      - The completeness rule looks at one response only
@@ -304,7 +307,7 @@ open and carry the test that would show them.
      - Apply the completeness condition to both responses that a request can
        cover, as the port rule already does.
      - ``test=review3`` (``t4_second_response_tag``) on the RTL of commit
-       49c34f4: pass. Sixteen pairs of reads from one port, the second of each
+       f2c4dfb: pass. Sixteen pairs of reads from one port, the second of each
        tampered, at cipher latencies of 1 and 8 cycles, and every tampered read
        answers ``AUTH_FAIL``.
    * - T5
@@ -317,7 +320,7 @@ open and carry the test that would show them.
      - Hold reads and writes until both words of slot 0 have been written after
        the reset, then seal.
      - ``test=review3`` (``t5_tree_key_sealed_at_zero``) on the RTL of commit
-       49c34f4: fail. A read ahead of the key packets seals slot 0 at zero, and
+       f2c4dfb: fail. A read ahead of the key packets seals slot 0 at zero, and
        a level-0 line's old counters under its present tag, with the old sector
        and tag block, read back the old data with ``OKAY``.
    * - T6
@@ -329,7 +332,7 @@ open and carry the test that would show them.
      - Size the queues for the tag-block wait, or let a write proceed on a
        partly valid tag block.
      - ``test=review3`` (``t6_write_stream_tag_misses``) on the RTL of commit
-       49c34f4: fail, 960 sectors per 1,000 cycles for full writes whose tag
+       f2c4dfb: fail, 960 sectors per 1,000 cycles for full writes whose tag
        blocks all miss, with the tag-block link at 16 cycles and every
        keystream at 8, against 996. ``test=streams`` gives 1,000 with
        keystreams at 1 to 8 cycles.
@@ -362,5 +365,5 @@ open and carry the test that would show them.
      - Require new cipher keys at every reset in the interface document, or
        add a reset generation to the cipher request.
      - ``test=review3`` (``t10_keystream_after_reset``) on the RTL of commit
-       49c34f4: fail. The cipher model flags the keystream of a sector at ``{0,
+       f2c4dfb: fail. The cipher model flags the keystream of a sector at ``{0,
        1}`` requested again after a reset.
