@@ -272,6 +272,38 @@ Runs
      - 16.1 ps
      - -
      - -
+   * - 7, f2c4dfb from synthesis (slice_flow_f2c)
+     - clock tree
+     - +2.1 ps / 0 ns
+     - +98.0 ps
+     - 30.8 ps
+     - 14.0 ps
+     - 270 to 351 ps (184 to 234), 81 ps
+     - 143,516, 12.0%
+   * - 7
+     - global route
+     - -60.2 ps / -2.5 ns
+     - +106.2 ps
+     - 32.4 ps
+     - 14.0 ps
+     - 289 to 416 ps (197 to 286), 127 ps
+     - 150,694, 14.9%
+   * - 7
+     - detailed route
+     - -58.1 ps / -12.4 ns
+     - +34.2 ps
+     - 30.9 ps
+     - 14.1 ps
+     - 268 to 365 ps (183 to 243), 97 ps
+     - 150,747, 14.9%
+   * - 7
+     - ECO (final)
+     - -49.5 ps / -12.3 ns
+     - +33.3 ps
+     - 50.1 ps
+     - 17.1 ps
+     - 270 to 362 ps (184 to 245), 92 ps
+     - 155,144, 14.5%
 
 Insertion is the spread of the registers' clock arrivals at each corner without
 the derates, taken after repair; it includes the registers that repair moved in
@@ -334,8 +366,20 @@ timer, give run 6 the figures in the table's last row. The same reading of
 run 5 gave 16.7 ps of FF hold and -22.8 ps of SS setup, where sign-off itself
 read 18.8 and -24.2 ps, so run 6 is expected to keep the margin too.
 
+Run 7 took the committed flow from synthesis to the GDS and the scan shift
+timing on the RTL of f2c4dfb, which came after 609293f with fixes to the read
+path, the walker and the tag-block buffer. Its core is 149.9 x 352.1 um. Its
+ECO round sized up 24 clock leaf buffers and met the hold margin without a
+delay cell. Its worst setup paths run from the walker's registers into the
+counter cache's data SRAM address and from the write path's queue head into a
+tag-block clock gate's enable, so SS setup is back at -49.5 ps on this RTL.
+Sign-off was not run on it.
+
 Run times on four cores of a loaded machine, on 609293f: synthesis 20 s,
 floorplan 5 s, placement 1 min, clock tree and repair 2.3 min, global route 1.2
 min, detailed route with two repair rounds 6.5 min, fill 0.5 min, ECO round 2
 to 5.5 min, GDS, shift timing and views 1.5 min. Sign-off's timing group took
-27 minutes to its slack and electrical items.
+27 minutes to its slack and electrical items. Run 7, on a quieter machine,
+took 7.7 minutes from synthesis to the GDS and the shift timing: synthesis
+14 s, floorplan 6 s, placement 34 s, clock tree 1.7 min, global route 46 s,
+detailed route 2.6 min, fill 19 s, ECO round 51 s, GDS 21 s.
