@@ -164,12 +164,14 @@ Run time and memory
 
 Each mode runs in a session of its own, pinned to three cores that other jobs
 shared. Reading six copies of the slice's 287 MB SPEF took about three minutes
-(eight to twelve with the routed top's constraints, whose port budgets time the
+(seven to twelve with the routed top's constraints, whose port budgets time the
 design once more to find the mean clock arrival). A session took 7 to 10 minutes
-and 6 to 10 GB with the placed top, and 12 to 19 minutes and 12 to 17 GB with the
-routed one. Five sessions were ended by the kernel when the machine ran out of
-memory; each session now waits for 16 GB to be free, and the kernel ends it first
-when memory runs out.
+and 9 to 10 GB with the placed top, and 12 to 19 minutes and 12 to 17 GB with the
+routed one. Six sessions were ended by the kernel when the machine ran out of
+memory, and two more by a stop signal after about eight minutes; each session now
+waits for 16 GB to be free, and the kernel ends it first when memory runs out. The
+FF shift run of the routed top was tried three times and never finished, so shift
+hold at FF is unchecked flat.
 
 Next
 ----
