@@ -35,6 +35,19 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flip-flops swapped to scan flip-flops"
 
+# Clock gates open in shift, also those that synthesis inferred with the test
+# enable tied low, so every gated register shifts.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test [$inst findITerm SE]
+    if {[$test getNet] eq $scan_enable} continue
+    $test disconnect
+    $test connect $scan_enable
+    incr opened
+}
+puts "scan: $opened clock gates take scan_en as their test enable"
+
 # a port's net, taken off the constant that the RTL ties it to
 proc free_port {port} {
     set old [$port getNet]
