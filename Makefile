@@ -8,6 +8,9 @@ include flow/mae_slice.mk
 include flow/tupiza_mae.mk
 -include tb/tb.mk
 -include model/model.mk
+include tests/checks.mk
+include tests/equiv.mk
+include tests/netlist.mk
 
 LEVELS := mae_slice tupiza_mae
 
@@ -17,20 +20,27 @@ help:
 	@echo "make bench      the testbench on the RTL"
 	@echo "make model      the protocol models (not part of make test)"
 	@echo "make place      both levels through placement"
+	@echo "make route      both levels through routing and GDS"
 	@echo "make signoff    every level from a clean build to sign-off"
 
 # placement of both levels
-.PHONY: place
+.PHONY: place route
 place: slice-place top-place
+route: slice-gds slice-views top-gds
 
 # sign-off command; each partial run gets a folder of its own
 SIGNOFF := signoff
-RTL_CHECKS := lock,design,bench,mutants
+SIGNOFF_CORES ?= 8
+RTL_CHECKS := lock,design,bench,coverage,mutants
+# What the landing checks judge on each routed level: unconstrained endpoints, constraints that
+# match nothing, illegal macros, unconnected supplies, unrouted nets and design rules, and slack.
+ROUTED_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
 
 # checks of every landing
 # Each step runs even when an earlier one failed, and the last line counts them.
-TEST_STEPS := check-rtl-top check-rtl-slice slice-views top-place check-early-slice check-early-top \
-	check-floorplan check-floorplan-case
+TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views top-route check-early-slice check-early-top \
+	check-floorplan check-floorplan-case equiv-slice equiv-top equiv-case check-scan-slice check-scan-case \
+	check-four-state check-four-state-case
 
 .PHONY: test $(TEST_STEPS)
 test:
@@ -45,25 +55,52 @@ test:
 	[ $$failed -eq 0 ]
 
 check-rtl-top:
-	$(SIGNOFF) run signoff/tupiza_mae.toml --only $(RTL_CHECKS) --out build/signoff/tupiza_mae.rtl
+	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only $(RTL_CHECKS) --out build/signoff/tupiza_mae.rtl
 
 check-rtl-slice:
-	$(SIGNOFF) run signoff/mae_slice.toml --only $(RTL_CHECKS) --out build/signoff/mae_slice.rtl
+	$(SIGNOFF) run signoff/mae_slice.toml -j $(SIGNOFF_CORES) --only $(RTL_CHECKS) --out build/signoff/mae_slice.rtl
+
+check-routed-slice: slice-gds
+	$(SIGNOFF) run signoff/mae_slice.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/mae_slice.routed
+
+check-routed-top: top-gds
+	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/tupiza_mae.routed
 
 check-early-slice: slice-place
-	$(SIGNOFF) run signoff/mae_slice.toml --early build/mae_slice/2_place.def
+	$(SIGNOFF) run signoff/mae_slice.toml --early build/mae_slice/2_place.def --out build/signoff/mae_slice.early
 
 check-early-top: top-place
-	$(SIGNOFF) run signoff/tupiza_mae.toml --early build/tupiza_mae/4_place.def
+	$(SIGNOFF) run signoff/tupiza_mae.toml --early build/tupiza_mae/4_place.def --out build/signoff/tupiza_mae.early
 
-# every level from a clean build through the sign-off command; runs outside the landing checks
-.PHONY: signoff
+# every level from a clean build through the sign-off command and the project's own checks;
+# runs outside the landing checks. Each step runs even when an earlier one failed.
+SIGNOFF_STEPS := slice-all slice-views signoff-slice top-clean top-gds top-bumps check-bumps signoff-top \
+	check-routed-slice check-routed-top check-own check-own-cases equiv-slice equiv-top equiv-case \
+	check-scan check-scan-case check-four-state check-four-state-case flat-timing-SS flat-timing-FF
+
+.PHONY: signoff signoff-slice signoff-top top-clean flat-timing-SS flat-timing-FF
 signoff:
-	$(MAKE) slice-all slice-views
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff-slice:
 	$(SIGNOFF) run signoff/mae_slice.toml -j 4
-	rm -rf $(TOP_BUILD)
-	$(MAKE) top-place top-bumps check-bumps
+
+signoff-top:
 	$(SIGNOFF) run signoff/tupiza_mae.toml -j 4
+
+top-clean:
+	rm -rf $(TOP_BUILD)
+
+flat-timing-SS flat-timing-FF: flat-timing-%:
+	$(MAKE) --no-print-directory flat-timing FLAT_CORNER=$*
 
 # The committed bump feed points must be those of the present power grid. The grid follows
 # the slice's outline, which moves with the RTL until it is frozen, so the landing checks
