@@ -6,7 +6,7 @@ slice's timing views at every stage (slow and fast corners), builds its own
 clock structure, and runs global and detailed routing, fill, extraction and a
 GDS merged with the slice's. The slice is the routed one of slice_route_first
 (154.2 x 328.3 um). All runs used ``CPUS=4-7 THREADS=4`` in
-``build/tupiza_mae``. Detailed routing did not converge in any of the three
+``build/tupiza_mae``. Detailed routing did not converge in any of the four
 runs below, so this pass gives no routed result.
 
 Placement
@@ -63,7 +63,7 @@ insertion comes from the slow view, 410 and 502 ps for the earliest and latest
 register at 20 ps of slew, so the aim is 479 ps. The balance runs again on the
 global routes, whose clock wires came out 20 to 25% slower than the estimates.
 
-.. list-table:: Clock of run C at SS (late arrivals)
+.. list-table:: Clock of run D at SS (late arrivals)
    :header-rows: 1
 
    * - stage
@@ -72,20 +72,20 @@ global routes, whose clock wires came out 20 to 25% slower than the estimates.
      - registers after slice pins
      - worst clock slew (ps)
    * - clock tree
-     - 512 to 522
-     - 871 to 1,057, mean 1,004, 98% within 110
-     - 480
-     - 100
+     - 459 to 468
+     - 803 to 1,004, mean 963, 98% within 90
+     - 494
+     - 93
    * - global route
-     - 589 to 612
-     - 979 to 1,281, mean 1,142, 98% within 169
-     - about 540
-     - 158
+     - 550 to 573
+     - 907 to 1,193, mean 1,085, 98% within 136
+     - about 520
+     - 159
    * - detailed route
-     - 598 to 624
-     - 979 to 1,161, mean 1,107, 98% within 105
-     - about 495
-     - 111
+     - 553 to 578
+     - 876 to 1,123, mean 1,055, 98% within 111
+     - about 480
+     - 91
 
 The balance holds at the mean, but the insertion of over a nanosecond costs
 the crossings about 100 ps in derates, and the registers behind each gate
@@ -100,7 +100,10 @@ crossbar half of the strip's tracks, a 250 um strip on a 987.6 x 583.2 um die,
 with port and column bands of 90 and 80 um and global routing on 75% of each
 layer (commit 7a04faf). Run C kept that strip with bands of 45 and 35 um
 again, so that the crossings have a middle band of 170 um (commit 32c36d4).
-Figures of runs A and B are kept in ``build/tupiza_mae/dev``, those of run C
+The floorplan check then found 43.3% of the top's cells SLVT, against the
+limit of 28%, nearly all of them repeaters, so run D keeps the layout's
+buffers, inverters and hold cells off SLVT (commit 3744c16, 11.7% placed).
+Figures of runs A to C are kept in ``build/tupiza_mae/dev``, those of run D
 in ``build/tupiza_mae/4_place.log`` to ``8_final.log`` and the stages'
 ``.summary`` files.
 
@@ -159,6 +162,22 @@ in ``build/tupiza_mae/4_place.log`` to ``8_final.log`` and the stages'
      - -674 ps / -7,004 ns
      - -25.4 ps
      - 1,281,890
+   * - D, placement
+     - -274 ps / -1,102 ns
+     - -
+     - -
+   * - D, clock tree
+     - -366 ps / -2,211 ns
+     - 0.7 ps
+     - -
+   * - D, global route
+     - -684 ps / -7,175 ns
+     - -8.5 ps
+     - 7,108 tracks on 75% of each layer
+   * - D, detailed route
+     - -756 ps / -6,952 ns
+     - -25.1 ps
+     - 1,299,214
 
 Placement takes about 4 minutes, the clock tree 7 to 9, global routing 5 to 7,
 detailed routing 7 to 14, and the final stage and the GDS 2 each. The detailed
@@ -179,7 +198,8 @@ global routes do not foretell the detailed router in the bands. A taller
 strip, lower density and wider bands did not change the count. Extraction
 refused the shorts (75,568 faults in run C), so there is no SPEF; the final
 DEF and the merged GDS of run C (1.2 GB, 987.6 x 583.2 um) exist only to try
-those stages, and ``runs/tupiza_mae_routed.png`` shows that layout.
+those stages, and ``runs/tupiza_mae_routed.png`` shows that layout. Run D was
+routed but not taken through the final stage.
 
 What is open
 ------------
@@ -193,7 +213,7 @@ the M7 straps and the M5 straps' via landings over them, and checks that each
 bus stays one wire to all six columns rather than the repeater trees that
 repair builds per column.
 
-Timing stays far from met. The worst paths are the crossings, such as
+Timing stays far from met. The worst paths of run C are the crossings, such as
 ``u_port2.u_request.send_payload_n[97]`` into column 5's landing buffer
 (-674 ps at SS) and slice 4's response into port 0 (-599 ps), which take about
 1 ns on the routes against 740 ps. The clock's insertion of a nanosecond adds
