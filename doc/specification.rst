@@ -1202,14 +1202,17 @@ so a crossing between the levels sees no skew by design. The top's other
 registers are balanced among themselves.
 
 The slice's tree starts at its clock pin, in the middle of the north edge, and
-has 4,156 buffers. At SS it reaches the slice's registers 461 to 486 ps after
-the clock pin, with 25 ps of skew, by the tree builder's estimate (run record
-slice_route_first). The top's slice-facing registers are therefore balanced to
-about 470 ps behind each slice's clock pin. In the SS timing view of the same
-run, ``xb_rsp_data`` leaves about 540 to 570 ps after the clock pin, so about
-75 ps after the registers' mean clock, well inside the 300 ps that its 440 ps
-output budget leaves (section Timing budget). The top's clock tree is not built
-yet, and its balance is not yet checked.
+is built of the two largest SLVT buffers, at most 100 um apart, with the SRAMs'
+clock pins hung on the register tree after it is built. At SS it reaches the
+slice's registers 270 to 362 ps after the clock pin, with 92 ps of spread over
+all registers, those behind clock gates and those that repair moved in time
+included (run record full_pass_f2c4dfb). The top's slice-facing registers are
+balanced to about 1.05 times the insertion that the slice's slow view gives
+behind each slice's clock pin, the 5% covering the late derate. In the routed
+top of that record the slice pins are clocked at 571 to 592 ps and the top's
+registers at 772 to 976 ps with a mean of 901 ps, about 316 ps after the slice
+pins, so the balance holds at the mean; the spread of the top's registers, 98%
+of them within 130 ps, is not yet within the window of the crossings.
 
 The SRAMs have a typical view only, and the constraints derate their delays
 by 10% at every corner. Every timing figure of a path through an SRAM is
@@ -1222,10 +1225,11 @@ hides hold misses at the top. A view written with several corners loaded
 takes the slow clock-to-output at every corner.
 
 The slice closes hold with 14 ps of margin at SS and FF, beyond the 8 ps hold
-uncertainty. In the first routed slice the margin holds except at a few input
-ports (``scan_in`` and ``xb_rsp_grant``), where more delay would break setup,
-and the worst hold slack at FF is 8.9 ps (run record slice_route_first). Hold
-inside a block reads up to 6 ps worse in flat timing than in the block alone,
+uncertainty. The flow's ECO round repairs hold to 21 ps, since the sign-off
+command's extraction reads up to 7 ps less than the flow's behind the long
+trunks of gated subtrees; the routed slice then keeps 17.1 ps at FF by the
+flow's reading, and the sign-off command's routed checks find no hold miss at
+any corner (run record full_pass_f2c4dfb). Hold inside a block reads up to 6 ps worse in flat timing than in the block alone,
 since the top's tree drives the block's clock pin with its own slew and the
 top's wires couple over it. The other 8 ps cover the error of the views at the
 slice's ports, where the top is balanced to the views' latency and not to the

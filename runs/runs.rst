@@ -99,3 +99,73 @@ record beside this table.
      - -
      - -
      - 987.6 x 487.1 um die
+   * - slice_flow_closure
+     - 8f0e581
+     - mae_slice
+     - ECO round on the routed slice (RTL 609293f)
+     - -24.8
+     - -3.2
+     - 16.1 (FF)
+     - 0
+     - 0
+     - 149.9 x 347.8 um core
+   * - slice_flow_closure
+     - 0aad9c2
+     - mae_slice
+     - ECO round on the routed slice (RTL f2c4dfb)
+     - -49.5
+     - -12.3
+     - 17.1 (FF)
+     - 0
+     - 0
+     - 149.9 x 352.1 um core
+   * - top_route_first
+     - dc0518c
+     - tupiza_mae
+     - detailed route, not converged (run A)
+     - -593
+     - -5,823
+     - -15.1 (FF)
+     - 0
+     - 1,428,062
+     - 987.6 x 495.7 um die
+   * - top_route_first
+     - 3744c16
+     - tupiza_mae
+     - detailed route, not converged (run D)
+     - -756
+     - -6,952
+     - -25.1 (FF)
+     - 7,108 tracks at 75% of each layer
+     - 1,299,214
+     - 987.6 x 583.2 um die
+   * - full_pass_f2c4dfb
+     - f2c4dfb
+     - mae_slice
+     - detailed route, ECO, GDS, views, whole sign-off run
+     - -62.6
+     - -10.6
+     - 16.3 (FF)
+     - 2 tracks at global route, 0 after
+     - 0
+     - 149.9 x 352.1 um core, 52.6%
+   * - full_pass_f2c4dfb
+     - 5ff2cd0
+     - mae_slice
+     - detailed route, ECO, GDS, views, routed checks
+     - -49.5 (sign-off -45.1)
+     - -12.3 (sign-off -5.2)
+     - 17.1 (FF)
+     - 2 tracks at global route, 0 after
+     - 0
+     - 149.9 x 352.1 um core, 52.6%
+   * - full_pass_f2c4dfb
+     - 5ff2cd0
+     - tupiza_mae
+     - detailed route, not converged
+     - -698
+     - -6,724
+     - -22.3 (FF)
+     - -
+     - 1,250,422
+     - 987.6 x 611.3 um die
