@@ -32,14 +32,16 @@ route: slice-gds slice-views top-gds
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 RTL_CHECKS := lock,design,bench,coverage,mutants
-# What the landing checks judge on each routed level: unconstrained endpoints, constraints that
-# match nothing, illegal macros, unconnected supplies, unrouted nets and design rules, and slack.
-ROUTED_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
+# What the landing checks judge on each routed level: illegal macros, unconnected supplies,
+# unrouted nets and design rules, and slack. Unconstrained endpoints and constraints that match
+# nothing are judged on the placed layouts by the early runs, since the constraint audit of the
+# routed slice runs for over 40 minutes; make signoff runs it in the whole run.
+ROUTED_CHECKS := macros,grid,routing,slack
 
 # checks of every landing
 # Each step runs even when an earlier one failed, and the last line counts them.
-TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views top-route check-early-slice check-early-top \
-	check-floorplan check-floorplan-case equiv-slice equiv-top equiv-case check-scan-slice check-scan-case \
+TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views check-routed-slice top-route check-early-slice check-early-top \
+	check-floorplan check-floorplan-case equiv-slice equiv-top equiv-case check-scan check-scan-case \
 	check-four-state check-four-state-case
 
 .PHONY: test $(TEST_STEPS)

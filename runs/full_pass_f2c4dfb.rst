@@ -105,8 +105,9 @@ of memory at 12, 17 and 81 minutes while other runs shared the machine; the
 slice's 152,000 routed cells need most of its 48 GB.
 
 The routed checks of the landing build stand in for the timing group
-meanwhile (``make check-routed-slice``, ``signoff run --only
-sdc,constrained,exceptions,macros,grid,routing,slack -j 2``):
+meanwhile (``signoff run --only
+sdc,constrained,exceptions,macros,grid,routing,slack -j 2``; the landing checks
+run the same without the first three as ``make check-routed-slice``):
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +123,9 @@ sdc,constrained,exceptions,macros,grid,routing,slack -j 2``):
        ``mc_rreq_addr[9]``; every other corner, mode and hold item passes
        (34 of 36)
    * - sdc, constrained, exceptions
-     - ROUTED_SCE
+     - not finished: the constraint audit at SS was still running after 40
+       minutes of processor time when this was written; the early runs pass
+       them on the placed slice
 
 Top
 ---
@@ -186,7 +189,8 @@ on f2c4dfb, whose RTL and bench are the same).
      - the same checks pass in the whole run above; mutants 29 of 30 and 20
        of 20 in the bench's own sign-off run of them
    * - check-routed-slice
-     - OPEN on the two slack rows of ``tb/pending``
+     - macros, grid and routing pass; slack open on the two rows of
+       ``tb/pending``
    * - check-early-slice
      - PARTIAL, five checks pass
    * - check-early-top
