@@ -186,8 +186,8 @@ on f2c4dfb, whose RTL and bench are the same).
    * - check-rtl-top (lock, design, bench, coverage, mutants)
      - PARTIAL, all five pass (mutants 28 of 30 and 18 of 20)
    * - check-rtl-slice
-     - the same checks pass in the whole run above; mutants 29 of 30 and 20
-       of 20 in the bench's own sign-off run of them
+     - PARTIAL, all five pass (mutants 29 of 30 and 18 of 20, run from a
+       fresh clone of 81b7ba4)
    * - check-routed-slice
      - macros, grid and routing pass; slack open on the two rows of
        ``tb/pending``
