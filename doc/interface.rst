@@ -556,8 +556,9 @@ Statuses
        started.
    * - 2
      - ``DECODE_ERROR``
-     - Op 3, a slice number of 6 or 7, or a configuration packet that the
-       slice refuses.
+     - Op 3, a slice number of 6 or 7, a configuration packet that the
+       slice refuses, or a read or write that reaches a slice before both
+       subkeys of its slot 0 have been written since the reset.
    * - 3
      - ``MEM_ERROR``
      - A block that the request needed (data, tag block or a counter-line
@@ -795,17 +796,25 @@ request.
      - 128
      - 0
      - Subkey ``H2`` of key slot ``k``.
+   * - slot 0 loaded
+     - none
+     - 2
+     - 0
+     - One bit for each subkey of slot 0, set when a packet writes it. Reads
+       and writes are refused until both are set.
    * - sealed
      - none
      - 1
      - 0
      - Set when the slice accepts its first read or write after a reset.
 
-Key slot 0 is also the tree key, which tags every counter line. Once the slice
-is sealed, a configuration packet for slot 0 answers ``DECODE_ERROR`` and
-changes nothing, since a new tree key would fail every line in memory. Keys
-loaded after a reset must be new, because the reset has erased the protected
-region but not the memory behind it.
+Key slot 0 is also the tree key, which tags every counter line. Until both
+``H[0]`` and ``H2[0]`` have been written since the reset, the slice answers every
+read and write with ``DECODE_ERROR``, with no memory access or cipher request.
+Once the slice is sealed, a configuration packet for slot 0 answers
+``DECODE_ERROR`` and changes nothing, since a new tree key would fail every line
+in memory. Keys loaded after a reset must be new, because the reset has erased
+the protected region but not the memory behind it.
 
 A packet for slot ``k`` waits at the slice's input until no request that the
 slice has accepted with slot ``k`` is still live. It then writes the register
@@ -923,7 +932,9 @@ following, at both levels.
 * The root counters clear, so the protected region reads as zero afterwards.
   The counter cache, tag-block buffer, merge buffer and hazard table are
   emptied without writing anything back.
-* All subkeys clear and the seal opens.
+* All subkeys clear, the seal opens, and slot 0 counts as not written, so
+  reads and writes answer ``DECODE_ERROR`` until both of its subkeys are
+  written again.
 * The readies toward the neighbours rise as the slice's reset ends, four
   rising edges after ``rst_n`` rises. The neighbours have nothing to send
   then, since every transfer toward the block answers a request. Every other
@@ -983,8 +994,10 @@ in the order it accepts them (its order).
        subkeys, one accepted after it the new ones. Between ports the order
        is free. From one port to one slice it is issue order.
    * - Tree key after the first access
-     - A packet for slot 0 answers ``DECODE_ERROR`` once the slice has
-       accepted any read or write since the reset.
+     - Reads and writes answer ``DECODE_ERROR`` until both subkeys of slot 0
+       have been written since the reset. A packet for slot 0 answers
+       ``DECODE_ERROR`` once the slice has accepted any read or write since
+       the reset.
    * - Same link
      - Each link carries at most one transfer a cycle. Memory read data and
        cipher responses return in request order. Writes on one memory link

@@ -151,8 +151,13 @@ A slice holds eight key slots of two 128-bit subkeys each (``H`` and ``H2``,
 key, which tags every counter line. Rewriting it would make every line in
 memory fail its check. The slot is therefore sealed once the slice has accepted
 its first read or write after a reset, and a configuration packet for slot 0
-then answers ``DECODE_ERROR``. A reset opens the seal together with erasing the
-region.
+then answers ``DECODE_ERROR``. Until both subkeys of slot 0 have been written
+since the reset, the slice answers every read and write with ``DECODE_ERROR``,
+with no memory access or cipher request, so that the seal never closes on a
+tree key that is zero or half written. The order between ports is free, so a
+read from one port may otherwise reach the slice ahead of another port's key
+packets. A reset opens the seal and forgets which subkeys were written,
+together with erasing the region.
 
 The overflow walk re-encrypts a level-0 line's 64 sectors under the triggering
 write's key slot. Software therefore uses one key slot for all 64 sectors of a
@@ -173,7 +178,7 @@ Units
      - A two-entry skid buffer on ``xb_req``. The head request takes a hazard
        entry and a tag-block place and joins the lookup order, or, as a
        configuration packet, waits for its slot and is applied. It keeps the
-       seal.
+       seal, and refuses reads and writes until slot 0 is loaded.
    * - hazard table
      - ``mae_hazard``
      - 32 entries in flops, shared by the units below. Each entry holds one
@@ -890,7 +895,7 @@ transfer from the first edge at which it is low, so nothing enters a slice
 while its readies fall (interface document, section Reset).
 
 A reset of the block clears the hazard table, the root counters, the seal, the
-subkeys, the tag-block buffer and every pipeline and skid buffer, drops every
+record of slot 0's loaded subkeys, the subkeys, the tag-block buffer and every pipeline and skid buffer, drops every
 accepted request without a response, and writes nothing back. Because the root
 is zero afterwards, the reset erases the protected region. The memory
 controller and the cipher block are reset with the block and drop everything
