@@ -152,10 +152,13 @@ module mae_keystream #(
   wire free_any = |free;
 
   // reads in the window, in read-data order
+  // Each order's head has its successor in a register of its own, so the
+  // filled flag of the next place is read without an adder in its path.
   reg  [PLACE_BITS-1:0] window_place [0:ORDER-1];
   reg  [ORDER-1:0]      window_plain;
   reg  [PLACE_BITS-1:0] window_tail;
   reg  [PLACE_BITS-1:0] window_head;
+  reg  [PLACE_BITS-1:0] window_next;
   reg  [PLACE_BITS:0]   window_used;
   reg                   read_waiting;
 
@@ -163,6 +166,7 @@ module mae_keystream #(
   reg  [PLACE_BITS-1:0] write_place [0:ORDER-1];
   reg  [PLACE_BITS-1:0] write_tail;
   reg  [PLACE_BITS-1:0] write_head;
+  reg  [PLACE_BITS-1:0] write_next;
   reg  [PLACE_BITS:0]   write_used;
 
   // Write and line requests waiting for the link. A sector write's address
@@ -288,13 +292,29 @@ module mae_keystream #(
   reg  [FLIGHT_BITS-1:0] flight_head;
   reg                    flight_line [0:FLIGHT-1];
   reg  [PLACE_BITS-1:0]  flight_place [0:FLIGHT-1];
-  wire                   response_is_line = flight_line[flight_head];
-  wire [PLACE_BITS-1:0]  response_place = flight_place[flight_head];
+  wire [PLACE_BITS-1:0]  sent_place = choose_line ? {{(PLACE_BITS - LINE_BITS){1'b0}}, line_place} : free_place;
 
   always @(posedge clk) begin
     if (send) begin
       flight_line[flight_tail] <= choose_line;
-      flight_place[flight_tail] <= choose_line ? {{(PLACE_BITS - LINE_BITS){1'b0}}, line_place} : free_place;
+      flight_place[flight_tail] <= sent_place;
+    end
+  end
+
+  // The oldest request's entry waits in registers of their own, loaded with
+  // the entry that will be oldest in the next cycle, so a response finds its
+  // place from flops.
+  reg                    response_is_line;
+  reg  [PLACE_BITS-1:0]  response_place;
+  wire [FLIGHT_BITS-1:0] flight_oldest = flight_head + {{(FLIGHT_BITS - 1){1'b0}}, cipher_response_valid};
+
+  always @(posedge clk) begin
+    if (send & (flight_tail == flight_oldest)) begin
+      response_is_line <= choose_line;
+      response_place <= sent_place;
+    end else begin
+      response_is_line <= flight_line[flight_oldest];
+      response_place <= flight_place[flight_oldest];
     end
   end
 
@@ -347,7 +367,6 @@ module mae_keystream #(
   reg                   read_ready;
   reg  [PLACE_BITS-1:0] read_place;
   reg                   read_plain;
-  wire [PLACE_BITS-1:0] window_next = window_head + 1'b1;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -378,7 +397,6 @@ module mae_keystream #(
   // the oldest write's place, in a register of its own like the read's
   reg                   write_ready;
   reg  [PLACE_BITS-1:0] write_first;
-  wire [PLACE_BITS-1:0] write_next = write_head + 1'b1;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -417,9 +435,11 @@ module mae_keystream #(
       filled <= {PLACES{1'b0}};
       window_tail <= {PLACE_BITS{1'b0}};
       window_head <= {PLACE_BITS{1'b0}};
+      window_next <= {{(PLACE_BITS - 1){1'b0}}, 1'b1};
       window_used <= {(PLACE_BITS + 1){1'b0}};
       write_tail <= {PLACE_BITS{1'b0}};
       write_head <= {PLACE_BITS{1'b0}};
+      write_next <= {{(PLACE_BITS - 1){1'b0}}, 1'b1};
       write_used <= {(PLACE_BITS + 1){1'b0}};
     end else begin
       for (p = 0; p < PLACES; p = p + 1) begin
@@ -438,14 +458,16 @@ module mae_keystream #(
         window_tail <= window_tail + 1'b1;
       end
       if (consume) begin
-        window_head <= window_head + 1'b1;
+        window_head <= window_next;
+        window_next <= window_next + 1'b1;
       end
       window_used <= window_used_next;
       if (send_write) begin
         write_tail <= write_tail + 1'b1;
       end
       if (write_pop) begin
-        write_head <= write_head + 1'b1;
+        write_head <= write_next;
+        write_next <= write_next + 1'b1;
       end
       write_used <= write_used + send_write - write_pop;
     end
