@@ -82,6 +82,9 @@ module mae_counter_cache (
   localparam RESUME = 3'd5;
 
   reg [2:0] state;
+  // The walker's hold on the SRAMs has a flop of its own, which selects their
+  // inputs last.
+  reg       walking;
   reg [5:0] init_row;
   reg       pending_overflow;
 
@@ -296,53 +299,48 @@ module mae_counter_cache (
   wire [2:0] result_slot = result_tail[2:0];
 
   // SRAM ports
-  reg         tag_enable;
-  reg         tag_write;
-  reg [3:0]   tag_ways;
-  reg [5:0]   tag_set;
-  reg [27:0]  tag_word;
-  reg         data_enable;
-  reg         data_write;
-  reg [7:0]   data_row;
-  reg [511:0] data_line;
+  reg         own_tag_enable;
+  reg         own_tag_write;
+  reg [5:0]   own_tag_set;
+  reg         own_data_enable;
+  reg         own_data_write;
+  reg [7:0]   own_data_row;
+  reg [511:0] own_data_line;
   always @(*) begin
-    tag_enable = 1'b0;
-    tag_write = 1'b0;
-    tag_ways = 4'b1111;
-    tag_set = issue_line[5:0];
-    tag_word = 28'd0;
-    data_enable = 1'b0;
-    data_write = 1'b0;
-    data_row = {s1_line[5:0], hit_way};
-    data_line = writeback_data;
+    own_tag_enable = 1'b0;
+    own_tag_write = 1'b0;
+    own_tag_set = issue_line[5:0];
+    own_data_enable = 1'b0;
+    own_data_write = 1'b0;
+    own_data_row = {s1_line[5:0], hit_way};
+    own_data_line = writeback_data;
     if (state == INIT) begin
-      tag_enable = 1'b1;
-      tag_write = 1'b1;
-      tag_set = init_row;
-    end else if (state == WALK) begin
-      tag_enable = walker_tag_enable;
-      tag_write = walker_tag_write;
-      tag_ways = walker_tag_ways;
-      tag_set = walker_tag_set;
-      tag_word = walker_tag_word;
-      data_enable = walker_data_enable;
-      data_write = walker_data_write;
-      data_row = walker_data_row;
-      data_line = walker_data_line;
+      own_tag_enable = 1'b1;
+      own_tag_write = 1'b1;
+      own_tag_set = init_row;
     end else if (state == FLUSH) begin
-      data_enable = writeback_valid | (line_valid & line_dirty);
-      data_write = 1'b1;
-      data_row = writeback_valid ? writeback_row : line_row;
-      data_line = writeback_valid ? writeback_data : line_data;
-    end else begin
-      tag_enable = queue_waiting;
-      data_enable = stage1_read | drain_write;
-      data_write = drain_write;
+      own_data_enable = writeback_valid | (line_valid & line_dirty);
+      own_data_write = 1'b1;
+      own_data_row = writeback_valid ? writeback_row : line_row;
+      own_data_line = writeback_valid ? writeback_data : line_data;
+    end else if (state != WALK) begin
+      own_tag_enable = queue_waiting;
+      own_data_enable = stage1_read | drain_write;
+      own_data_write = drain_write;
       if (drain_write) begin
-        data_row = writeback_row;
+        own_data_row = writeback_row;
       end
     end
   end
+  wire         tag_enable = walking ? walker_tag_enable : own_tag_enable;
+  wire         tag_write = walking ? walker_tag_write : own_tag_write;
+  wire [3:0]   tag_ways = walking ? walker_tag_ways : 4'b1111;
+  wire [5:0]   tag_set = walking ? walker_tag_set : own_tag_set;
+  wire [27:0]  tag_word = walking ? walker_tag_word : 28'd0;
+  wire         data_enable = walking ? walker_data_enable : own_data_enable;
+  wire         data_write = walking ? walker_data_write : own_data_write;
+  wire [7:0]   data_row = walking ? walker_data_row : own_data_row;
+  wire [511:0] data_line = walking ? walker_data_line : own_data_line;
 
   genvar w;
   generate
@@ -374,6 +372,7 @@ module mae_counter_cache (
   always @(posedge clk) begin
     if (reset) begin
       state <= INIT;
+      walking <= 1'b0;
       ready <= 1'b0;
       init_row <= 6'd0;
       queue_tail <= 6'd0;
@@ -444,12 +443,14 @@ module mae_counter_cache (
         FLUSH: begin
           if (~writeback_valid & ~(line_valid & line_dirty)) begin
             state <= WALK;
+            walking <= 1'b1;
             walk_start <= 1'b1;
           end
         end
         WALK: begin
           if (walk_done) begin
             state <= RESUME;
+            walking <= 1'b0;
             pending_overflow <= 1'b0;
             if (walk_status != 2'd0) begin
               queue_commit <= queue_commit + 6'd1;

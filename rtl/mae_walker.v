@@ -151,6 +151,9 @@ module mae_walker (
   localparam FIND_HOLD = 6'd53;
   localparam EVICT_PARENT_HOLD = 6'd54;
   localparam SIBLING_TAKE = 6'd55;
+  localparam EVICT_PARENT_FORM = 6'd56;
+  localparam SIBLING_END_FORM = 6'd57;
+  localparam OVERFLOW_FORM = 6'd58;
 
   reg [5:0]   state;
   reg         calc_verify;
@@ -372,8 +375,8 @@ module mae_walker (
   // A write-back bumps the victim's minor in the parent line and keeps the
   // others. An overflow walk increments the major and clears the minors,
   // but for the victim's, which is 1 after a walk of the parent.
-  wire         keep_minors = (state == EVICT_PARENT_UPDATE);
-  wire [5:0]   written_minor = keep_minors ? (victim_minor + 6'd1) : {5'd0, state == SIBLING_END_WRITE};
+  wire         keep_minors = (state == EVICT_PARENT_FORM);
+  wire [5:0]   written_minor = keep_minors ? (victim_minor + 6'd1) : {5'd0, state == SIBLING_END_FORM};
   wire [63:0]  next_major = held_major + 64'd1;
   reg  [383:0] written_minors;
   integer c;
@@ -387,6 +390,14 @@ module mae_walker (
     end
   end
   wire [511:0] written_line = {line_buffer[511:448], written_minors, keep_minors ? held_major : next_major};
+  // The new line is formed in a register a cycle before it is written, so
+  // that the data SRAMs' inputs start from flops.
+  reg  [511:0] write_line;
+  always @(posedge clk) begin
+    if ((state == EVICT_PARENT_FORM) | (state == SIBLING_END_FORM) | (state == OVERFLOW_FORM)) begin
+      write_line <= written_line;
+    end
+  end
 
   // the parent's child lines, of the victim's level
   wire [15:0] sibling_key = {1'b1, victim_level, victim_up_index};
@@ -469,7 +480,7 @@ module mae_walker (
     data_enable = 1'b0;
     data_write = 1'b0;
     data_row = parent_row;
-    data_line = written_line;
+    data_line = write_line;
     dirty_set = 1'b0;
     dirty_clear = 1'b0;
     dirty_row = {victim_index[5:0], victim_way};
@@ -835,6 +846,9 @@ module mae_walker (
         end
         EVICT_PARENT_TAKE: begin
           line_buffer <= data_read_line;
+          state <= EVICT_PARENT_FORM;
+        end
+        EVICT_PARENT_FORM: begin
           state <= EVICT_PARENT_UPDATE;
         end
         EVICT_PARENT_UPDATE: begin
@@ -886,6 +900,9 @@ module mae_walker (
         end
         SIBLING_END_TAKE: begin
           line_buffer <= data_read_line;
+          state <= SIBLING_END_FORM;
+        end
+        SIBLING_END_FORM: begin
           state <= SIBLING_END_WRITE;
         end
         SIBLING_END_WRITE: begin
@@ -1068,6 +1085,9 @@ module mae_walker (
         end
         OVERFLOW_TAKE: begin
           line_buffer <= data_read_line;
+          state <= OVERFLOW_FORM;
+        end
+        OVERFLOW_FORM: begin
           state <= OVERFLOW_WRITE;
         end
         OVERFLOW_WRITE: begin
