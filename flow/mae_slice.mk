@@ -40,12 +40,16 @@ SLICE_ENV = DESIGN=mae_slice BUILD=$(SLICE_BUILD) NETLIST=$(SLICE_BUILD)/synth.v
 	TAP_CELL=TAPCELL_ASAP7_75t_R
 
 # The core is 150 um wide, so that six slices keep the die about 960 um wide and the
-# crossbar's crossing under 900 um; its height follows from the 53% rule.
+# crossbar's crossing under 900 um. Its height followed from the 53% rule at the RTL
+# freeze (149.904 x 352.080 um) and is frozen with the outline and the pins, since the
+# top is routed against that abstract.
 SLICE_CORE_WIDTH ?= 150
+SLICE_CORE_HEIGHT ?= 352.080
 
 $(SLICE_BUILD)/1_floorplan.odb: $(SLICE_BUILD)/synth.v flow/common/open.tcl \
 		$(addprefix flow/mae_slice/,floorplan.tcl macros.tcl pdn.tcl pins.tcl)
-	$(SLICE_ENV) CORE_WIDTH=$(SLICE_CORE_WIDTH) $(call pnr,flow/mae_slice/floorplan.tcl,$(SLICE_BUILD)/1_floorplan.log)
+	$(SLICE_ENV) CORE_WIDTH=$(SLICE_CORE_WIDTH) CORE_HEIGHT=$(SLICE_CORE_HEIGHT) \
+		$(call pnr,flow/mae_slice/floorplan.tcl,$(SLICE_BUILD)/1_floorplan.log)
 
 $(SLICE_BUILD)/2_place.odb: $(SLICE_BUILD)/1_floorplan.odb flow/mae_slice/place.tcl \
 		flow/common/scan_swap.tcl flow/common/scan_stitch.tcl

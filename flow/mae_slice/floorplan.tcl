@@ -37,7 +37,8 @@ set core_area [expr {$macro_area + $cell_area / $utilization}]
 # Heights are kept to 2.16 um, eight rows and 45 M4 tracks, so that the SRAMs' M4 pins
 # and the rows line up with the tracks wherever a macro stands. Widths are kept to
 # 0.432 um, eight sites and nine M5 tracks. The width is given (the top's crossbar spans
-# six slices in one cycle), and the height follows from the area.
+# six slices in one cycle), and the height follows from the area until the outline is
+# frozen, after which it is given too.
 set step 2.16
 set margin $step
 if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
@@ -45,7 +46,11 @@ if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
 } else {
     set core_width [snap [expr {sqrt($core_area)}] 0.432]
 }
-set core_height [snap [expr {$core_area / $core_width}] $step]
+if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
+    set core_height [expr {round($::env(CORE_HEIGHT) / $step) * $step}]
+} else {
+    set core_height [snap [expr {$core_area / $core_width}] $step]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $::env(SITE) \

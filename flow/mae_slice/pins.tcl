@@ -46,12 +46,30 @@ set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 
-# M5 supply straps and the tracks under them carry no pin.
+# M5 supply straps and the tracks under them carry no pin. The denser straps over the
+# 64x28 SRAMs, within their halos, are left out, so that the pins stay where the rest
+# of the grid put them at the freeze.
+set small_srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x28"} continue
+    set box [$inst getBBox]
+    set grow [expr {round(1.05 * $dbu)}]
+    lappend small_srams [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+}
+proc over_small_sram {box} {
+    foreach area $::small_srams {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} { return 1 }
+    }
+    return 0
+}
 set straps {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[over_small_sram $box]} continue
             lappend straps [list [expr {[$box xMin] / double($dbu) - 0.05}] [expr {[$box xMax] / double($dbu) + 0.05}]]
         }
     }
