@@ -292,29 +292,13 @@ module mae_keystream #(
   reg  [FLIGHT_BITS-1:0] flight_head;
   reg                    flight_line [0:FLIGHT-1];
   reg  [PLACE_BITS-1:0]  flight_place [0:FLIGHT-1];
-  wire [PLACE_BITS-1:0]  sent_place = choose_line ? {{(PLACE_BITS - LINE_BITS){1'b0}}, line_place} : free_place;
+  wire                   response_is_line = flight_line[flight_head];
+  wire [PLACE_BITS-1:0]  response_place = flight_place[flight_head];
 
   always @(posedge clk) begin
     if (send) begin
       flight_line[flight_tail] <= choose_line;
-      flight_place[flight_tail] <= sent_place;
-    end
-  end
-
-  // The oldest request's entry waits in registers of their own, loaded with
-  // the entry that will be oldest in the next cycle, so a response finds its
-  // place from flops.
-  reg                    response_is_line;
-  reg  [PLACE_BITS-1:0]  response_place;
-  wire [FLIGHT_BITS-1:0] flight_oldest = flight_head + {{(FLIGHT_BITS - 1){1'b0}}, cipher_response_valid};
-
-  always @(posedge clk) begin
-    if (send & (flight_tail == flight_oldest)) begin
-      response_is_line <= choose_line;
-      response_place <= sent_place;
-    end else begin
-      response_is_line <= flight_line[flight_oldest];
-      response_place <= flight_place[flight_oldest];
+      flight_place[flight_tail] <= choose_line ? {{(PLACE_BITS - LINE_BITS){1'b0}}, line_place} : free_place;
     end
   end
 

@@ -43,12 +43,8 @@ module mae_merge (
   output wire [255:0] load_data
 );
 
-  // Second step of a merge. A masked merge reads its row in the first step and
-  // writes the merged bytes in the second. A forced one also writes in the
-  // second step, from the plaintext register, so the SRAM's data inputs never
-  // wait for the read path's keystream select.
+  // second step of a masked merge
   reg         step_valid;
-  reg         step_force;
   reg [5:0]   step_row;
   reg [255:0] step_plain_inverted;
   wire [255:0] step_plain = ~step_plain_inverted;
@@ -69,7 +65,6 @@ module mae_merge (
 
   wire go_force = (a_go & merge_a_force) | (b_go & merge_b_force);
   wire go_masked = (a_go & ~merge_a_force) | (b_go & ~merge_b_force);
-  wire go = a_go | b_go;
   wire [5:0] go_row = a_go ? merge_a_row : merge_b_row;
   wire [255:0] go_plain = a_go ? merge_a_plain : 256'd0;
 
@@ -113,7 +108,12 @@ module mae_merge (
       data_enable = 1'b1;
       data_write = 1'b1;
       data_address = step_row;
-      data_in = step_force ? step_plain : merged;
+      data_in = merged;
+    end else if (go_force) begin
+      data_enable = 1'b1;
+      data_write = 1'b1;
+      data_address = go_row;
+      data_in = go_plain;
     end else if (go_masked) begin
       data_enable = 1'b1;
       data_address = go_row;
@@ -176,15 +176,14 @@ module mae_merge (
           ready <= 1'b1;
         end
       end
-      step_valid <= go;
-      merged_valid <= step_valid;
-      store_turn <= store_waiting & ~store_turn & ~go;
+      step_valid <= go_masked;
+      merged_valid <= step_valid | go_force;
+      store_turn <= store_waiting & ~store_turn & ~go_masked;
     end
   end
 
   always @(posedge clk) begin
-    if (go) begin
-      step_force <= go_force;
+    if (go_masked) begin
       step_row <= go_row;
       step_plain_inverted <= ~go_plain;
       step_zero <= b_go;
@@ -192,6 +191,9 @@ module mae_merge (
     if (step_valid) begin
       merged_row <= step_row;
       merged_zero <= step_zero;
+    end else if (go_force) begin
+      merged_row <= go_row;
+      merged_zero <= b_go;
     end
   end
 

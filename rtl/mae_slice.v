@@ -424,7 +424,6 @@ module mae_slice #(
   wire [7:0]   tag_slot_ready;
   wire [7:0]   tag_slot_error;
   wire         tag_update_valid;
-  wire         tag_update_waiting;
   wire [2:0]   tag_update_slot;
   wire [1:0]   tag_update_sub;
   wire [63:0]  tag_update_tag;
@@ -468,7 +467,6 @@ module mae_slice #(
     .slot_ready      (tag_slot_ready),
     .slot_error      (tag_slot_error),
     .update_valid    (tag_update_valid),
-    .update_waiting  (tag_update_waiting),
     .update_slot     (tag_update_slot),
     .update_sub      (tag_update_sub),
     .update_tag      (tag_update_tag),
@@ -1145,7 +1143,6 @@ module mae_slice #(
     .tag_slot_ready     (tag_slot_ready),
     .tag_slot_error     (tag_slot_error),
     .tag_update_valid   (tag_update_valid),
-    .tag_update_waiting (tag_update_waiting),
     .tag_update_slot    (tag_update_slot),
     .tag_update_sub     (tag_update_sub),
     .tag_update_tag     (tag_update_tag),

@@ -47,7 +47,6 @@ module mae_tag_buffer (
 
   // update a tag
   input  wire         update_valid,
-  input  wire         update_waiting,
   input  wire [2:0]   update_slot,
   input  wire [1:0]   update_sub,
   input  wire [63:0]  update_tag,
@@ -402,31 +401,24 @@ module mae_tag_buffer (
     end
   endgenerate
 
-  // Tag data, one clock gate a tag of a place. An update opens its tag's gate
-  // as soon as it waits at the head of the write path, which knows only late
-  // whether it goes in this cycle, and the word keeps its value until it does.
+  // tag data, one clock gate a tag of a place
   genvar g;
   genvar t;
   generate
     for (g = 0; g < 8; g = g + 1) begin : place
       wire place_arrive = arrive & (arrive_slot == g);
       wire place_update = update_valid & (update_slot == g);
-      wire place_waiting = update_waiting & (update_slot == g);
       for (t = 0; t < 4; t = t + 1) begin : tag
         wire       tag_clock;
         reg [63:0] word;
         mae_clock_gate u_gate (
           .clk         (clk),
-          .enable      (place_arrive | (place_waiting & (update_sub == t))),
+          .enable      (place_arrive | (place_update & (update_sub == t))),
           .test_enable (test_enable),
           .gated_clk   (tag_clock)
         );
         always @(posedge tag_clock) begin
-          if (place_arrive) begin
-            word <= trdat_data[64*t +: 64];
-          end else if (place_update & (update_sub == t)) begin
-            word <= update_tag;
-          end
+          word <= place_arrive ? trdat_data[64*t +: 64] : update_tag;
         end
         assign place_data[256*g+64*t +: 64] = word;
       end

@@ -91,7 +91,6 @@ module mae_write_path #(
   input  wire [7:0]   tag_slot_ready,
   input  wire [7:0]   tag_slot_error,
   output wire         tag_update_valid,
-  output wire         tag_update_waiting,
   output wire [2:0]   tag_update_slot,
   output wire [1:0]   tag_update_sub,
   output wire [63:0]  tag_update_tag,
@@ -474,7 +473,6 @@ module mae_write_path #(
   wire [2:0] flight_next = flight + {2'd0, pass_load} - {2'd0, done_push_result};
   wire [4:0] done_need = {1'b0, done_used_kept} + {2'd0, flight_next} + 5'd2;
   assign tag_update_valid = done_pop & completed_update & ~completed_slot_error;
-  assign tag_update_waiting = done_valid & completed_update;
   assign tag_update_slot = done_slot[done_index];
   assign tag_update_sub = done_sub[done_index];
   assign tag_update_tag = done_value[done_index];
