@@ -155,8 +155,14 @@ module mae_request_pipeline (
   wire        stage_take = stage_valid & tag_acquire_ok & ~walker_acquire & ~lookup_busy;
   wire        stage_room = ~place_valid[stage_tail];
 
-  // sector requests
-  wire is_access = head_valid & ((op == OP_READ) | (op == OP_WRITE));
+  // Sector requests are refused until both words of the tree key have been
+  // written since the reset, so the seal never closes on a zero key.
+  reg  tree_h_loaded;
+  reg  tree_h2_loaded;
+  wire tree_loaded = tree_h_loaded & tree_h2_loaded;
+  wire is_sector = head_valid & ((op == OP_READ) | (op == OP_WRITE));
+  wire is_access = is_sector & tree_loaded;
+  wire is_early = is_sector & ~tree_loaded;
   wire is_write = (op == OP_WRITE);
   wire is_partial = is_write & (mask != 32'hffffffff);
   wire room = is_write ? (is_partial ? store_ready : data_space) : 1'b1;
@@ -171,7 +177,7 @@ module mae_request_pipeline (
 
   assign data_push = hazard_allocate & is_write & ~is_partial;
   assign data_push_data = data;
-  assign store_waiting = head_valid & is_partial;
+  assign store_waiting = is_access & is_partial;
   assign store_valid = hazard_allocate & is_partial;
   assign store_row = {1'b0, hazard_index};
   assign store_data = data;
@@ -242,10 +248,10 @@ module mae_request_pipeline (
   wire is_reserved = head_valid & (op == 2'd3);
   wire config_bad = address[1] | address[5] | ((address[4:2] == 3'd0) & sealed);
   wire config_wait = ~config_bad & key_busy[address[4:2]];
-  assign response_valid = is_reserved | (is_config & ~config_wait);
+  assign response_valid = is_reserved | is_early | (is_config & ~config_wait);
   assign response_port = port;
   assign response_id = id;
-  assign response_refused = is_reserved | config_bad;
+  assign response_refused = is_reserved | is_early | config_bad;
   wire answered = response_valid & response_ready;
 
   assign cfg_valid = answered & is_config & ~config_bad;
@@ -253,6 +259,16 @@ module mae_request_pipeline (
   assign cfg_set = 1'b0;
   assign cfg_index = address[0];
   assign cfg_data = data[127:0];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      tree_h_loaded <= 1'b0;
+      tree_h2_loaded <= 1'b0;
+    end else if (cfg_valid & (cfg_slot == 3'd0)) begin
+      tree_h_loaded <= tree_h_loaded | ~cfg_index;
+      tree_h2_loaded <= tree_h2_loaded | cfg_index;
+    end
+  end
 
   assign head_pop = hazard_allocate | answered;
 
