@@ -31,6 +31,7 @@ module mae_tb_cipher
   bit [101:0] seen = '0;
   int ready_low_reports = 0;
   int epoch_reports = 0;
+  bit idle_request_reported = 1'b0;
 
   initial begin
     req_ready = 1'b0;
@@ -94,6 +95,7 @@ module mae_tb_cipher
       rsp_valid <= 1'b0;
       was_running <= 1'b0;
       waiting <= 1'b0;
+      idle_request_reported <= 1'b0;
     end else begin
       if (was_running && out_of_reset) begin
         if (waiting && (req_valid !== 1'b1
@@ -112,6 +114,12 @@ module mae_tb_cipher
           if (ready_low_reports < 5)
             fail($sformatf("cph_%0d_rsp_ready low outside reset", SLICE));
           ready_low_reports++;
+        end
+        // no cipher work before the slice's first accepted read or write
+        if (!sealed[SLICE] && !idle_request_reported && req_valid === 1'b1) begin
+          fail($sformatf("cph_%0d request before the slice accepted any read or write since the reset",
+                         SLICE));
+          idle_request_reported <= 1'b1;
         end
       end
       was_running <= 1'b1;

@@ -57,6 +57,7 @@ module mae_tb_memory
   bit twreq_waiting = 1'b0;
   bit [25:0] twreq_addr_seen = '0;
   bit [255:0] twreq_data_seen = '0;
+  bit idle_request_reported = 1'b0;
 
   initial begin
     rreq_ready = 1'b0;
@@ -121,6 +122,7 @@ module mae_tb_memory
       wreq_waiting <= 1'b0;
       trreq_waiting <= 1'b0;
       twreq_waiting <= 1'b0;
+      idle_request_reported <= 1'b0;
     end else begin
       bit hold;
 
@@ -138,6 +140,15 @@ module mae_tb_memory
           fail($sformatf("mc_%0d_twreq dropped or changed before its transfer", SLICE));
         if ($isunknown({rreq_valid, wreq_valid, trreq_valid, twreq_valid, rdat_ready, trdat_ready}))
           fail($sformatf("mc_%0d control output unknown", SLICE));
+        // A slice that has accepted no read or write since the reset has
+        // nothing to fetch or write back, refused requests included.
+        if (!sealed[SLICE] && !idle_request_reported
+            && (rreq_valid === 1'b1 || wreq_valid === 1'b1 || trreq_valid === 1'b1
+                || twreq_valid === 1'b1)) begin
+          fail($sformatf("mc_%0d request before the slice accepted any read or write since the reset",
+                         SLICE));
+          idle_request_reported <= 1'b1;
+        end
       end
       was_running <= 1'b1;
       rreq_waiting <= rreq_valid === 1'b1 && !rreq_ready;

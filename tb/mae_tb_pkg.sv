@@ -101,6 +101,7 @@ package mae_tb_pkg;
     bit applies;
     bit answered;
     bit sealed_at_accept;
+    bit before_tree_key;
   endclass
 
   // sector state of the model
@@ -138,6 +139,8 @@ package mae_tb_pkg;
   bit [127:0] subkey_h[SLICES][8];
   bit [127:0] subkey_h2[SLICES][8];
   bit sealed[SLICES];
+  // subkeys of slot 0 written since the reset, H in bit 0 and H^2 in bit 1
+  bit [1:0] tree_key_written[SLICES];
   bit [69:0] line_last_counter[bit [28:0]];
   bit [1:0] line_halves[bit [28:0]];
   int retagged_lines[SLICES] = '{0, 0, 0, 0, 0, 0};
@@ -390,6 +393,7 @@ package mae_tb_pkg;
       cipher_log.delete();
       for (int s = 0; s < SLICES; s++) begin
         sealed[s] = 1'b0;
+        tree_key_written[s] = 2'b00;
         for (int k = 0; k < 8; k++) begin
           subkey_h[s][k] = '0;
           subkey_h2[s][k] = '0;
@@ -462,7 +466,16 @@ package mae_tb_pkg;
             subkey_h2[r.slice][r.addr[4:2]] = r.data[127:0];
           else
             subkey_h[r.slice][r.addr[4:2]] = r.data[127:0];
+          if (r.addr[4:2] == 3'd0)
+            tree_key_written[r.slice][r.addr[0]] = 1'b1;
         end
+      end
+      // Until both subkeys of slot 0 are written, a read or write is refused
+      // and leaves the sector and the seal as they were.
+      if (sector_op(r) && tree_key_written[r.slice] != 2'b11) begin
+        r.before_tree_key = 1'b1;
+        r.expect_status = DECODE_ERROR;
+        return;
       end
       if (sector_op(r)) begin
         sealed[r.slice] = 1'b1;
@@ -676,6 +689,13 @@ package mae_tb_pkg;
         if (status != expected)
           fail($sformatf("%s: status %s, expected %s", describe(r), status_name(status),
                          status_name(expected)));
+        return;
+      end
+
+      if (r.before_tree_key) begin
+        if (status != DECODE_ERROR)
+          fail($sformatf("%s: status %s before both subkeys of slot 0 were written, expected DECODE_ERROR",
+                         describe(r), status_name(status)));
         return;
       end
 
