@@ -558,6 +558,14 @@ module tupiza_mae_tb;
     drain();
   endtask
 
+  // both subkeys of slot 0, sent from one port without waiting
+  task automatic send_tree_key(int port, int slice, int generation);
+    bit [127:0] h;
+    h = subkey(slice, 0, generation);
+    void'(cfg(port, slice, 0, 0, h));
+    void'(cfg(port, slice, 0, 1, gf_multiply(h, h)));
+  endtask
+
   task automatic setup();
     reset_dut(reset_cycles);
     wait_ready();
@@ -887,18 +895,21 @@ module tupiza_mae_tb;
     settle_neighbours();
     end_test("t4_second_response_tag");
 
-    // T5: a read reaches the slice before the packets of slot 0, so the tree
-    // key is sealed at zero and a line's tag is its pad alone. The old body
-    // of a level-0 line under its present tag, with the sector and tag block
-    // that it counted, must fail.
+    // T5: a read from one port reaches the slice before another port's
+    // packets for slot 0. The read is refused, so the seal waits for the
+    // tree key and closes on the first access after it. The old body of a
+    // level-0 line under its present tag, with the sector and tag block that
+    // it counted, must then fail.
     begin_test("t5_tree_key_sealed_at_zero");
     reset_dut(reset_cycles);
     wait_ready();
-    void'(rd(0, 1, 25'h0c40100));
-    drain();
-    load_keys(5);
     sector = 25'h0c40000;
     begin
+      request early;
+      request key_h;
+      request key_h2;
+      request late_key;
+      request replayed;
       bit [25:0] first;
       bit [25:0] tag_block;
       bit [255:0] old_low;
@@ -906,10 +917,28 @@ module tupiza_mae_tb;
       bit [255:0] new_high;
       bit [255:0] old_data;
       bit [255:0] old_tags;
+      early = rd(0, 1, 25'h0c40100);
+      drain();
+      key_h = cfg(1, 1, 0, 0, subkey(1, 0, 5));
+      key_h2 = cfg(1, 1, 0, 1, gf_multiply(subkey(1, 0, 5), subkey(1, 0, 5)));
+      drain();
+      load_keys(5);
+      if (early.status != DECODE_ERROR)
+        fail($sformatf("t5: read before the tree key answered %s, expected DECODE_ERROR",
+                       status_name(early.status)));
+      if (key_h.status != OKAY || key_h2.status != OKAY)
+        fail($sformatf("t5: packets of slot 0 after the refused read answered %s and %s, expected OKAY",
+                       status_name(key_h.status), status_name(key_h2.status)));
       first = line_address(0, 26'(sector >> 6));
       tag_block = TAG_BASE + 26'(sector >> 2);
       void'(wr(1, 1, sector, pattern(161, 0)));
       drain();
+      // the first accepted access has sealed slot 0
+      late_key = cfg(2, 1, 0, 0, subkey(1, 0, 6));
+      drain();
+      if (late_key.status != DECODE_ERROR)
+        fail($sformatf("t5: packet for slot 0 after the first access answered %s, expected DECODE_ERROR",
+                       status_name(late_key.status)));
       evict_line(1, 1, sector >> 6);
       evict_tags(1, 1, 20);
       old_low = memory_read(1, first);
@@ -927,10 +956,51 @@ module tupiza_mae_tb;
       store[block_key(1, {1'b0, sector})] = old_data;
       store[block_key(1, tag_block)] = old_tags;
       bad_lines[bad_line_key(1, 0, 26'(sector >> 6))] = 1'b1;
-      void'(rd(1, 1, sector));
+      replayed = rd(1, 1, sector);
       drain();
+      if (replayed.status == OKAY)
+        fail("t5: the replayed level-0 line with its old sector and tag block answered OKAY");
     end
     end_test("t5_tree_key_sealed_at_zero");
+
+    // T5 with half a tree key: after H[0] alone a read is still refused, and
+    // H2[0] then lets reads and writes in
+    begin_test("t5_tree_key_half_written");
+    reset_dut(reset_cycles);
+    wait_ready();
+    sector = 25'h0c48000;
+    begin
+      request key_h;
+      request key_h2;
+      request early_read;
+      request early_write;
+      request first_read;
+      key_h = cfg(2, 2, 0, 0, subkey(2, 0, 11));
+      drain();
+      early_read = rd(3, 2, sector);
+      early_write = wr(3, 2, sector + 25'd1, pattern(163, 0));
+      drain();
+      key_h2 = cfg(2, 2, 0, 1, gf_multiply(subkey(2, 0, 11), subkey(2, 0, 11)));
+      drain();
+      first_read = rd(3, 2, sector);
+      drain();
+      if (key_h.status != OKAY || key_h2.status != OKAY)
+        fail($sformatf("t5: packets of slot 0 answered %s and %s, expected OKAY",
+                       status_name(key_h.status), status_name(key_h2.status)));
+      if (early_read.status != DECODE_ERROR || early_write.status != DECODE_ERROR)
+        fail($sformatf("t5: read and write with only H[0] written answered %s and %s, expected DECODE_ERROR",
+                       status_name(early_read.status), status_name(early_write.status)));
+      if (first_read.status != OKAY)
+        fail($sformatf("t5: read after both subkeys of slot 0 answered %s, expected OKAY",
+                       status_name(first_read.status)));
+      void'(wr(3, 2, sector + 25'd1, pattern(163, 1)));
+      drain();
+      evict_line(3, 2, sector >> 6);
+      evict_tags(3, 2, 22);
+      void'(rd(4, 2, sector + 25'd1));
+      drain();
+    end
+    end_test("t5_tree_key_half_written");
 
     // T6: a stream of full writes whose tag blocks all miss, with the tag
     // link at 16 cycles and every keystream at the cipher block's limit
@@ -1967,15 +2037,29 @@ module tupiza_mae_tb;
     begin_test("r13_reset_from_random_state");
     // the run starts from a random state; the first reset is the minimum
     reset_dut(reset_cycles);
-    // first access in the first cycle after the reset
-    for (int p = 0; p < PORTS; p++)
-      void'(rd(p, p, 25'h0800000 + 25'(p)));
+    // First accesses in the first cycle after the reset. Slices 0 to 2 get a
+    // read and a write before their tree key and refuse both. Slices 3 to 5
+    // get the tree key first, and the read behind it on the same port reads
+    // zero.
+    for (int p = 0; p < PORTS; p++) begin
+      if (p < 3) begin
+        void'(rd(p, p, 25'h0800000 + 25'(p)));
+        void'(wr(p, p, 25'h0800008 + 25'(p), pattern(129, p)));
+      end else begin
+        send_tree_key(p, p, 1);
+        void'(rd(p, p, 25'h0800000 + 25'(p)));
+      end
+    end
     drain();
     end_test("r13_reset_from_random_state");
 
-    // Every subkey is zero until its packet, so a write under any slot is
-    // tagged with its pad alone. The tags are checked as their blocks leave.
+    // Every subkey but the tree key is zero until its packet, so a write under
+    // slots 1 to 7 is tagged with its pad alone. The tags are checked as their
+    // blocks leave.
     begin_test("keys_clear_at_reset");
+    for (int s = 0; s < 3; s++)
+      send_tree_key(s, s, 1);
+    drain();
     for (int s = 0; s < SLICES; s++)
       for (int k = 0; k < 8; k++)
         void'(new_request(s, OP_WRITE, s, 25'h0810000 + 25'(k), 3'(k), '1, pattern(132 + s, k)));
@@ -2008,9 +2092,14 @@ module tupiza_mae_tb;
       delay = 20 + int'(next_random(state) % 120);
       wait_cycles(delay);
       reset_dut(reset_cycles, 1'b1);
-      // the first access follows the reset at once: everything reads zero
-      for (int p = 0; p < PORTS; p++)
+      // The first access follows the reset at once. On even ports it is a
+      // read before the tree key, which is refused. Odd ports send the tree
+      // key first, and the read behind it reads zero.
+      for (int p = 0; p < PORTS; p++) begin
+        if (p % 2 == 1)
+          send_tree_key(p, (p + round) % SLICES, 3 + round);
         void'(rd(p, (p + round) % SLICES, 25'h0123000 + 25'(p)));
+      end
       drain();
       settle_neighbours();
       load_keys(3 + round);
@@ -2025,8 +2114,11 @@ module tupiza_mae_tb;
     begin_test("r13_reset_while_idle");
     wait_cycles(60);
     reset_dut(reset_cycles);
+    send_tree_key(0, 0, 9);
     void'(rd(0, 0, 25'h0123000));
     void'(new_request(1, OP_RESERVED, 1, 25'h0, 3'd0, '0, '0));
+    void'(rd(2, 2, 25'h0123000));
+    void'(wr(3, 3, 25'h0123000, pattern(133, 3)));
     drain();
     end_test("r13_reset_while_idle");
   endtask
