@@ -317,12 +317,22 @@ layout and carry the run that would show them.
        with H and H^2 at zero, line tags reduce to the pad, and an old line can
        be replayed until the next reset.
      - serious
-     - Hold reads and writes until both words of slot 0 have been written after
-       the reset, then seal.
-     - ``test=review3`` (``t5_tree_key_sealed_at_zero``) on the RTL of commit
-       f2c4dfb: fail. A read ahead of the key packets seals slot 0 at zero, and
-       a level-0 line's old counters under its present tag, with the old sector
-       and tag block, read back the old data with ``OKAY``.
+     - Fixed at commit 76c30b8. Until both subkeys of slot 0 have been written
+       since the reset, the slice answers every read and write with
+       ``DECODE_ERROR``, without a memory access or cipher request, and the
+       first access that it accepts after that seals the slot. Holding the
+       early requests instead was tried and deadlocks, because a read from
+       another port that waits at the slice's input blocks the key packets
+       behind it.
+     - ``test=review3`` on the RTL of commit 76c30b8: pass for
+       ``t5_tree_key_sealed_at_zero`` (the early read answers
+       ``DECODE_ERROR``, the key packets ``OKAY``, a later packet for slot 0
+       ``DECODE_ERROR``, and the replayed line ``AUTH_FAIL``) and for
+       ``t5_tree_key_half_written`` (after ``H[0]`` alone a read and a write
+       answer ``DECODE_ERROR``, after ``H2[0]`` they pass). ``test=reset``
+       passes with accesses before and after the tree key in the first cycle
+       after each reset. The bench fails any memory or cipher request from a
+       slice that has accepted no read or write since its reset.
    * - T6
      - Write queues sized without the tag-block wait
      - In a stream of writes whose tag blocks miss, a write waits about 18
