@@ -135,6 +135,34 @@ foreach pass {1 2} {
     puts "clock: [trim $free_taps free_means [column_means]] buffers bring the free registers to those behind gates"
 }
 
+# Each gate's registers, and each column's free registers, to the latest group. The tree
+# builder does not balance the gates' trees with one another, and the column means above
+# hide their spread: before this pass the gates' means lay 120 ps apart, and the hold
+# repair padded some 7,800 ends of the L2 inputs and 5,000 scan inputs with delay cells,
+# which filled the port and column bands.
+set group_taps {}
+set group_pins {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set registers [clock_sinks $gated]
+    if {![llength $registers]} continue
+    lappend group_taps [$inst getName]/CLK
+    lappend group_pins [sample $registers [expr {[llength $registers] > 40 ? 4 : 1}]]
+}
+foreach index [lsort [dict keys $free_pins]] {
+    lappend group_taps clock_free_$index/A
+    lappend group_pins [dict get $free_pins $index]
+}
+proc group_means {} { lmap pins $::group_pins { mean $pins } }
+proc spread {times} { expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]} }
+puts [format "clock: %d groups of registers, means %.1f ps apart" [llength $group_taps] [spread [group_means]]]
+foreach pass {1 2} {
+    puts "clock: [trim $group_taps group_means [latest [group_means]]] buffers even out the groups"
+}
+puts [format "clock: group means %.1f ps apart" [spread [group_means]]]
+
 # the registers the slice's insertion after the slice pins; the late arrivals carry the 5% derate
 set target [expr {1.05 * [slice_insertion]}]
 set before [offset]

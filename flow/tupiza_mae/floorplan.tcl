@@ -34,7 +34,11 @@ set slice_width [um [$master getWidth]]
 set slice_height [um [$master getHeight]]
 
 # row strip under the slices, side margins and channels
-set south_rows [expr {int(floor(5.0 / $row_height))}]
+# The grid's straps stop short of the slices' north and south edges (power.tcl), so that
+# wires can leave the slice pins beside them; the rows keep clear of those margins.
+set edge_clear_north 1.0
+set edge_clear_south 0.5
+set south_rows [expr {int(floor((5.0 - $edge_clear_south) / $row_height))}]
 set slice_y 5.0
 set slice_x0 [snap_up 5.0 $slice_grid]
 set slice_pitch [snap_up [expr {$slice_width + 10.0}] $slice_grid]
@@ -111,7 +115,8 @@ set top_row [expr {$strip_first_row + $strip_rows}]
 set keep_row1 [expr {int(floor($keep_y1 / $row_height))}]
 set keep_row2 [expr {int(ceil($keep_y2 / $row_height))}]
 make_rows 1 $south_rows 0 $die_width
-make_rows $strip_first_row $keep_row1 0 $die_width
+set first_row [expr {int(ceil(($slice_y + $slice_height + $edge_clear_north) / $row_height))}]
+make_rows $first_row $keep_row1 0 $die_width
 make_rows $keep_row1 $keep_row2 0 $keep_x1
 make_rows $keep_row1 $keep_row2 $keep_x2 $die_width
 make_rows $keep_row2 $top_row 0 $die_width

@@ -18,32 +18,12 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # use, for the vias that every pin in the bands needs; they count on 75% of each layer.
 set_global_routing_layer_adjustment M2-M7 0.25
 
-# Nets that span over 50 um keep to M4 to M7, whose resistance is half that of M2 and M3
-# or less, as the placement's estimates took them; the strip's crossings then run on M4 and
-# M6 east-west. Repeaters that repairs add take the rule of their net.
+# Signal nets take any layer from M2 to M7; the router weighs each layer's resistance.
+# Holding the 41,000 nets that span over 50 um to M4 to M7 left every one of their pins in
+# the bands a via stack from M4, and the detailed router could not part them: its
+# routability check foretold 2.06 million violations on that global route, and 94,000
+# with the rule taken off.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set long {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [$iterm getAvgXY] ok x y
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-    }
-    if {[llength $xs] < 2} continue
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > 50 * $dbu} { lappend long [$net getName] }
-}
-puts "groute: [llength $long] nets over 50 um keep to M4 to M7"
-set_net_routing -layers M4-M7 $long
 
 # The clock's trunks and chain run on M6 and M7, the layers of least resistance.
 set trunks [lmap net [$block getNets] {

@@ -30,12 +30,14 @@ set slices [lsort -dictionary [lmap inst [$block getInsts] {
     $inst getName
 }]]
 set strip_y [tcl::mathfunc::max {*}[lmap name $slices { [[$block findInst $name] getBBox] yMax }]]
-# Cells outside the fences stay out of them, so the crossings' repeaters and their wires
-# all run in the middle band: it takes two thirds of the strip, 170 um, which holds
-# 5,400 tracks for the 3,700 wires. A middle band of 80 um left the router over a million
-# violations along its edges.
-set port_band [expr {45 * $dbu}]
-set column_band [expr {35 * $dbu}]
+# The crossings' repeaters and their wires run in the middle band between the fences, 145 um
+# of the strip, which holds 4,600 tracks on M4 and M6 for the 3,700 wires; the wires cross
+# the bands too. The bands are wide enough to keep their cells near 30% of the rows, since
+# the router's routability check found the crowded places at the bands' inner edges, where
+# every bus turns down to its cells. Each fence spans its slice alone, and the channels
+# between slices stay free for the wires that enter a band from the side.
+set port_band [expr {55 * $dbu}]
+set column_band [expr {45 * $dbu}]
 set edge_gap [expr {2 * $dbu}]
 
 proc sequential {inst} {
@@ -98,8 +100,8 @@ dict for {inst groups} $claims {
 foreach name $slices {
     regexp {(\d+)$} $name -> index
     set box [[$block findInst $name] getBBox]
-    set x1 [expr {max([$die xMin], [$box xMin] - 5 * $dbu)}]
-    set x2 [expr {min([$die xMax], [$box xMax] + 5 * $dbu)}]
+    set x1 [$box xMin]
+    set x2 [$box xMax]
     set bands [list port_$index [expr {[$die yMax] - $port_band}] [expr {[$die yMax] - $edge_gap}] \
         column_$index [expr {$strip_y + $edge_gap}] [expr {$strip_y + $column_band}]]
     foreach {group y1 y2} $bands {
@@ -178,7 +180,7 @@ foreach name $slices {
         foreach bterm [$net getBTerms] { $bterm disconnect; $bterm connect $out }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $out
-        set side [expr {$y >= [$slice_box yMax] - $dbu ? 1.0 : -1.5}]
+        set side [expr {$y >= [$slice_box yMax] - $dbu ? 1.5 : -1.5}]
         $buffer setLocation $x [expr {$y + int($side * $dbu)}]
         $buffer setPlacementStatus PLACED
         lappend pin_buffer_names slice_output_$pin_buffers

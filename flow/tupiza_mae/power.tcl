@@ -57,8 +57,11 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
 
-# slices: their M6 supply pins meet the M7 straps
-define_pdn_grid -name slices -macro -cells mae_slice -grid_over_boundary
+# Slices: their M6 supply pins meet the M7 straps. The halo stops the strip's straps 1 um
+# above each slice and 0.5 um below it. Straps that ran up to the slice edges lay beside
+# slice pins on the same M5 tracks, and about 500 router violations stood where those pins'
+# wires could neither pass the strap's end nor rise to M6 inside the slice.
+define_pdn_grid -name slices -macro -cells mae_slice -grid_over_boundary -halo {0 0.5 0 1.0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
