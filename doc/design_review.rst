@@ -247,8 +247,9 @@ T1 to T6 and T10, and a case that the bench found beside them
 write-back still waited in the memory link's output stage, fixed at commit
 f2c4dfb). It runs in ``make bench`` but not among the sign-off command's runs,
 since the mutants need every sign-off run to pass. On the RTL of commit f2c4dfb
-T1 is fixed, T2 and T4 pass, and T3, T5, T6 and T10 fail. T7 to T9 concern the
-layout and carry the run that would show them.
+T1 is fixed, T2 and T4 pass, and T3, T5, T6 and T10 fail. T5 is fixed at commit
+da060c7, after which T3, T6 and T10 fail. T7 to T9 concern the layout and carry
+the run that would show them.
 
 .. list-table::
    :header-rows: 1
