@@ -318,14 +318,14 @@ the run that would show them.
        with H and H^2 at zero, line tags reduce to the pad, and an old line can
        be replayed until the next reset.
      - serious
-     - Fixed at commit 76c30b8. Until both subkeys of slot 0 have been written
+     - Fixed at commit da060c7. Until both subkeys of slot 0 have been written
        since the reset, the slice answers every read and write with
        ``DECODE_ERROR``, without a memory access or cipher request, and the
        first access that it accepts after that seals the slot. Holding the
        early requests instead was tried and deadlocks, because a read from
        another port that waits at the slice's input blocks the key packets
        behind it.
-     - ``test=review3`` on the RTL of commit 76c30b8: pass for
+     - ``test=review3`` on the RTL of commit da060c7: pass for
        ``t5_tree_key_sealed_at_zero`` (the early read answers
        ``DECODE_ERROR``, the key packets ``OKAY``, a later packet for slot 0
        ``DECODE_ERROR``, and the replayed line ``AUTH_FAIL``) and for
