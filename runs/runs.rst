@@ -169,3 +169,33 @@ record beside this table.
      - -
      - 1,250,422
      - 987.6 x 611.3 um die
+   * - top_route_second
+     - 4b84165 (run v2)
+     - tupiza_mae
+     - detailed route from the landing build's clock tree, layer rule off
+     - -735
+     - -7,536
+     - -26.3 (FF)
+     - -
+     - 606
+     - 987.6 x 611.3 um die
+   * - top_route_second
+     - 6743d45 (run v3)
+     - tupiza_mae
+     - detailed route, final stage, GDS
+     - -670
+     - -6,766
+     - -30.9 (FF)
+     - -
+     - 0
+     - 987.6 x 611.3 um die
+   * - top_route_second
+     - run v4, not kept
+     - tupiza_mae
+     - global route
+     - -507
+     - -5,410
+     - -89.3 (FF)
+     - -
+     - -
+     - 987.6 x 611.3 um die
