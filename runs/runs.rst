@@ -170,7 +170,7 @@ record beside this table.
      - 1,250,422
      - 987.6 x 611.3 um die
    * - top_route_second
-     - 4b84165 (run v2)
+     - 6743d45, two of its changes (run v2)
      - tupiza_mae
      - detailed route from the landing build's clock tree, layer rule off
      - -735
