@@ -49,13 +49,14 @@ set strip_y [um [tcl::mathfunc::max {*}[lmap name $slices { [[$block findInst $n
 set slice_trunk_y [expr {$strip_y + 2.0}]
 set register_trunk_y [expr {$strip_y + 40.0}]
 
-# a new buffer at a place, to be legalized with the rest
+# A new buffer at a place, to be legalized with the rest. Its output net takes another name
+# than the buffer, since Verilog readers refuse a net and an instance of one name.
 proc add_buffer {master name x y input} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     return $output

@@ -13,6 +13,18 @@ global_connect
 check_placement -verbose -report_file_name $::env(BUILD)/8_final.check.rpt
 puts "final: [check_wiring] wiring faults"
 
+# Verilog readers refuse a net and an instance of one name, which the clock tree and the
+# slice output buffers of runs before commit 2697a1b made; such a net takes a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    $net rename ${name}_net
+    incr renamed
+}
+puts "final: $renamed nets renamed apart from instances"
+
 save_stage 8_final
 write_verilog $::env(BUILD)/8_final.v
 

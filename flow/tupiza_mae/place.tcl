@@ -175,7 +175,7 @@ foreach name $slices {
         }
         if {!$far} continue
         set buffer [odb::dbInst_create $block $pin_buffer_cell slice_output_$pin_buffers]
-        set out [odb::dbNet_create $block slice_output_$pin_buffers]
+        set out [odb::dbNet_create $block slice_output_${pin_buffers}_net]
         foreach load $loads { $load disconnect; $load connect $out }
         foreach bterm [$net getBTerms] { $bterm disconnect; $bterm connect $out }
         [$buffer findITerm A] connect $net
