@@ -43,12 +43,21 @@ module mae_merge (
   output wire [255:0] load_data
 );
 
-  // second step of a masked merge
+  // A merge takes three cycles. The first reads the row of a masked merge
+  // and takes the plaintext into a register, the second takes the merged or
+  // forced row into another, and the third writes it. So the SRAM's inputs
+  // start from flops and never wait for its own outputs or for the read
+  // path's keystream select.
   reg         step_valid;
+  reg         step_force;
   reg [5:0]   step_row;
   reg [255:0] step_plain_inverted;
   wire [255:0] step_plain = ~step_plain_inverted;
   reg         step_zero;
+  reg         write_valid;
+  reg [5:0]   write_row;
+  reg [255:0] write_inverted;
+  reg         write_zero;
   reg [5:0]   init_row;
 
   wire a_go = merge_a_valid & merge_a_ready;
@@ -56,15 +65,17 @@ module mae_merge (
   // While a partial write waits, every second cycle is kept for its store,
   // so its ready comes from flops and does not wait for the other users.
   reg store_turn;
-  assign merge_a_ready = ~step_valid & ready & ~store_turn;
-  assign merge_b_ready = ~step_valid & ready & ~store_turn & ~merge_a_valid;
-  assign load_ready = ~step_valid & ready & ~store_turn & ~merge_a_valid & ~merge_b_valid;
-  assign store_ready = ~step_valid & ready & store_turn;
+  wire busy = step_valid | write_valid;
+  assign merge_a_ready = ~busy & ready & ~store_turn;
+  assign merge_b_ready = ~busy & ready & ~store_turn & ~merge_a_valid;
+  assign load_ready = ~busy & ready & ~store_turn & ~merge_a_valid & ~merge_b_valid;
+  assign store_ready = ~busy & ready & store_turn;
   wire load_go = load_valid & load_ready;
   wire store_go = store_valid & store_ready;
 
   wire go_force = (a_go & merge_a_force) | (b_go & merge_b_force);
   wire go_masked = (a_go & ~merge_a_force) | (b_go & ~merge_b_force);
+  wire go = a_go | b_go;
   wire [5:0] go_row = a_go ? merge_a_row : merge_b_row;
   wire [255:0] go_plain = a_go ? merge_a_plain : 256'd0;
 
@@ -104,16 +115,11 @@ module mae_merge (
       mask_write = 1'b1;
       mask_address = init_row;
       mask_in = 32'd0;
-    end else if (step_valid) begin
+    end else if (write_valid) begin
       data_enable = 1'b1;
       data_write = 1'b1;
-      data_address = step_row;
-      data_in = merged;
-    end else if (go_force) begin
-      data_enable = 1'b1;
-      data_write = 1'b1;
-      data_address = go_row;
-      data_in = go_plain;
+      data_address = write_row;
+      data_in = ~write_inverted;
     end else if (go_masked) begin
       data_enable = 1'b1;
       data_address = go_row;
@@ -154,7 +160,16 @@ module mae_merge (
     .write_data ({24'd0, mask_in[31:28]}),
     .read_data  (mask_high_read)
   );
-  assign load_data = data_read;
+  // A loaded row waits in a register for the write path, which takes it the
+  // cycle after.
+  reg         load_pending;
+  reg [255:0] load_inverted;
+  always @(posedge clk) begin
+    if (load_pending) begin
+      load_inverted <= ~data_read;
+    end
+  end
+  assign load_data = ~load_inverted;
 
   // the high mask SRAM holds four mask bits in a 28-bit word
   /* verilator lint_off UNUSEDSIGNAL */
@@ -167,6 +182,8 @@ module mae_merge (
       ready <= 1'b0;
       init_row <= 6'd0;
       step_valid <= 1'b0;
+      write_valid <= 1'b0;
+      load_pending <= 1'b0;
       merged_valid <= 1'b0;
       store_turn <= 1'b0;
     end else begin
@@ -176,24 +193,29 @@ module mae_merge (
           ready <= 1'b1;
         end
       end
-      step_valid <= go_masked;
-      merged_valid <= step_valid | go_force;
-      store_turn <= store_waiting & ~store_turn & ~go_masked;
+      step_valid <= go;
+      write_valid <= step_valid;
+      load_pending <= load_go;
+      merged_valid <= write_valid;
+      store_turn <= store_waiting & ~store_turn & ~go & ~step_valid;
     end
   end
 
   always @(posedge clk) begin
-    if (go_masked) begin
+    if (go) begin
+      step_force <= go_force;
       step_row <= go_row;
       step_plain_inverted <= ~go_plain;
       step_zero <= b_go;
     end
     if (step_valid) begin
-      merged_row <= step_row;
-      merged_zero <= step_zero;
-    end else if (go_force) begin
-      merged_row <= go_row;
-      merged_zero <= b_go;
+      write_row <= step_row;
+      write_inverted <= ~(step_force ? step_plain : merged);
+      write_zero <= step_zero;
+    end
+    if (write_valid) begin
+      merged_row <= write_row;
+      merged_zero <= write_zero;
     end
   end
 

@@ -317,16 +317,17 @@ module mae_write_path #(
 
   // A full write goes from the head of the order straight into the pass
   // register. A merged write first reads its row from the merge buffer, and
-  // only while the pass register is empty, so the row is taken the next
-  // cycle without a holding register; its keystream stays at the head until
-  // then.
+  // only while the pass register is empty, so the row is taken two cycles
+  // later from the merge buffer's output register; its keystream stays at
+  // the head until then.
+  reg  load_wait;
   reg  loading;
   wire pass_fire = pass_valid & pass_accept;
   wire pass_free = ~pass_full | pass_fire;
-  wire head_ready = head_valid & keystream_valid & done_room & ~loading;
+  wire head_ready = head_valid & keystream_valid & done_room & ~load_wait & ~loading;
   wire data_available = (data_used != 5'd0);
   wire full_go = head_ready & (head_kind == KIND_FULL) & pass_free & data_available;
-  wire skip_go = head_skip & data_available & ~loading;
+  wire skip_go = head_skip & data_available & ~load_wait & ~loading;
   assign order_pop = keystream_pop | skip_go;
   assign data_pop = full_go | skip_go;
   assign load_valid = head_ready & head_merged & head_okay & ~head_bad & ~pass_full;
@@ -334,12 +335,12 @@ module mae_write_path #(
   wire load_go = load_valid & load_ready;
   // A dropped write and a pass result share the completion queue's one
   // write port, so the drop waits for a cycle without a result.
-  wire head_drop = head_valid & keystream_valid & head_bad & done_room & ~loading & ~sector_result;
+  wire head_drop = head_valid & keystream_valid & head_bad & done_room & ~load_wait & ~loading & ~sector_result;
   // The keystream is read in the cycle the pass register loads.
   wire pass_load = full_go | (loading & keystream_valid);
   assign keystream_pop = pass_load | head_drop;
   // A full write that goes in the same cycle takes the register first.
-  assign walker_pass_ready = pass_free & ~loading & ~load_valid & ~full_go;
+  assign walker_pass_ready = pass_free & ~load_wait & ~loading & ~load_valid & ~full_go;
   wire walker_load = walker_pass_valid & walker_pass_ready;
 
   wire [255:0] head_data = loading ? load_data : data_first;
@@ -548,6 +549,7 @@ module mae_write_path #(
       done_room <= 1'b1;
       flight_head <= 2'd0;
       flight_tail <= 2'd0;
+      load_wait <= 1'b0;
       loading <= 1'b0;
       pass_full <= 1'b0;
       pass_walker <= 1'b0;
@@ -593,7 +595,8 @@ module mae_write_path #(
       if (sector_result) begin
         flight_head <= flight_head + 2'd1;
       end
-      loading <= load_go;
+      load_wait <= load_go;
+      loading <= load_wait;
       if (pass_load | walker_load) begin
         pass_full <= 1'b1;
         pass_walker <= walker_load & ~pass_load;
