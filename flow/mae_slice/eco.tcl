@@ -14,6 +14,13 @@ foreach corner $::env(CORNERS) {
 # reads up to 7 ps less hold on registers behind them (13.7 ps where this one read 20.5).
 set hold_margin 21
 
+# Setup is repaired to 8 ps, and neither hold repair nor a delay cell takes an end below
+# that. This timer reads the port paths up to 9 ps apart from sign-off's, both ways,
+# since it places the port budgets' reference register for both corners at once; with
+# no setup margin the hold cells on the grant and scan inputs left them 5.6 ps short at
+# sign-off.
+set setup_margin 8
+
 # Each cell's master, place and status, and each net's pins, as they stand before the
 # edits, so that afterwards only what changed is placed and routed again.
 set block [ord::get_db_block]
@@ -69,15 +76,15 @@ puts "eco: $resized clock leaf buffers take the next size"
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_cell_moves -skip_placing_again
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
-repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
 
 # Hold repair leaves an end under the margin where its register also ends a long path,
 # as the crossbar's grant into the response queue does. Such an end gets a delay cell
 # on the pin along its hold path with the most setup slack, so the long path keeps
 # its slack. Each delay cell of each threshold flavour is tried and taken back; of
-# those that add no setup miss at the end or through the pin, the one that reaches
+# those that keep the setup margin at the end and through the pin, the one that reaches
 # the margin with the most setup slack left is kept, or else the one that comes closest.
 set delay_cells [lsort -unique [lmap cell [get_lib_cells */HB?xp67_ASAP7_75t_*] { get_name $cell }]]
 set mended 0
@@ -109,7 +116,7 @@ for {set round 0} {$round < 4} {incr round} {
             set new_setup [get_property [get_pins $end] slack_max]
             set new_through [get_property [get_pins $best] slack_max]
             end_trial -undo
-            if {$new_setup < min($setup, 0.0) || $new_through < min($through, 0.0) || $new_hold <= $hold} continue
+            if {$new_setup < min($setup, $setup_margin) || $new_through < min($through, $setup_margin) || $new_hold <= $hold} continue
             if {$new_hold >= $hold_margin ? ($reach < $hold_margin || $new_setup > $spare) : ($reach < $hold_margin && $new_hold > $reach)} {
                 set chosen $cell
                 set reach $new_hold
