@@ -352,8 +352,12 @@ the run that would show them.
      - The buses hold 3,726 wires, which gives 163.1 um at the same track use,
        not 162 um.
      - minor
-     - Derive the height again, or state the bus share of 80.6%.
-     - Planned: the router's congestion at the keep-out. Not run.
+     - Derive the height again, or state the bus share of 80.6%. The strip
+       is now 249.5 um, from 3,700 wires at half the tracks; the
+       specification states that the 3,726 wires take 50.4% of them.
+     - Global route of run v3 (record top_route_second): 4 of 2,481 gcells
+       over capacity lie around the keep-out, and the detailed route has no
+       violations.
    * - T8
      - The outline follows the netlist
      - The 324 um height gives about 51% with a smaller later netlist, and the
@@ -366,8 +370,11 @@ the run that would show them.
      - About 205 of slice 3's cipher pins, ``rst_n`` and ``scan_en`` lie below
        the keep-out, where M1 to M5 are blocked, so their wires must hop to M7.
      - minor
-     - Move other pins there, or budget the hops.
-     - Planned: the routed top. Not run.
+     - Move other pins there, or budget the hops. No change: the router
+       takes the hops.
+     - Routed top of run v3 (record top_route_second): 0 router violations;
+       the 425 ``cph_3_*`` nets have no wire or via on M1 to M5 inside the
+       keep-out (floorplan check, ``keepout/wires``) and cross it on M6 and M7.
    * - T10
      - Keystream after a reset
      - Counters restart at a reset, so a sector written at {0, 1} before and

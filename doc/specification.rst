@@ -1156,19 +1156,31 @@ The strip routes east-west on M4 (48 nm pitch, 20.8 tracks a um) and M6 (64 nm,
 M4 landings close two of every 11.25 M4 tracks, so a long wire keeps 82% of M4.
 The M6 straps, two of 0.288 um in every 10.8 um with their spacing, take 6.5%
 of M6. That leaves 20.8 x 0.82 + 15.6 x 0.935 = 31.7 tracks per um of height.
-The keep-out closes M4 over its 30 um, 30 x 17.1 = 513 tracks at its cut. With
-80% of the remaining tracks for the buses (the rest serves the strip's own
-cells), the strip needs (3,700 / 0.8 + 513) / 31.7 = 162 um, 600 rows. It
-starts at the first row boundary above the slices, and one empty row at the
-north edge keeps the rails inside the die. With the 5 um row strip and the
-328.320 um slice, the die is 987.552 x 495.720 um (run record
-top_place_narrow). Rows lie only in the two strips, never in the channels or
-the side margins, where rows under 14 um would get no tap.
+The keep-out closes M4 over its 30 um, 30 x 17.1 = 513 tracks at its cut. The
+buses get half of the remaining tracks, and the rest serves the strip's own
+cells and the vias down to their pins: the floorplan script takes 3,700 wires,
+(3,700 / 0.5 + 513) / 31.7 = 249.6 um, 924 rows of 249.5 um. The 3,726 wires of
+the table then take 50.4% of the remaining tracks. A strip of 162 um, with 80%
+of its tracks for the buses, routed globally, but the detailed router left
+over a million violations in the bands (run record top_route_first). The strip
+starts one row boundary above the slices, and one empty row at the north edge
+keeps the rails inside the die. With the 5 um row strip and the 356.400 um
+slice, the die is 987.552 x 611.280 um. Rows lie only in the two strips, never
+in the channels or the side margins, where rows under 14 um would get no tap.
+They keep 1 um clear above the slices and 0.5 um below them, where the strip's
+power straps stop (section Power), so that the wires of slice
+pins beside a strap can leave the pin.
+
+The crossbar's cells stand in bands of the strip: each L2 port's logic in a
+band 55 um tall along the north edge over its slice, and each column's landing
+logic in a band 45 um tall just above its slice. Each band spans its slice, so
+the channels between slices stay free for wires that enter a band from the
+side. The crossings' repeaters run in the middle band between them.
 
 The keep-out for the process monitor and thermal sensor is 30 x 30 um,
 centered over slice 3 in x and, in y, halfway between the slices' tops and
-the die's north edge. It spans x 561.072 to 591.072 um and y 399.520 to
-429.520 um. It holds no cells, and no routing or power below M6: the rows
+the die's north edge. It spans x 561.072 to 591.072 um and y 471.340 to
+501.340 um. It holds no cells, and no routing or power below M6: the rows
 stop short of it on whole sites, and M1 to M5 are blocked over it. The top
 routes M1 to M7.
 
@@ -1248,8 +1260,9 @@ top carries its strips' cells on M2 rails with M5 straps every 10.8 um for
 each rail and pairs of M6 straps, joins the slices' M6 pins with M7 straps
 5.4 um apart for each rail, and feeds everything from an M8 and M9 mesh under
 the bumps. The mesh has each rail every 50 um on M8 and M9, the two rails
-25 um apart, centred on the die. A bump sits where an M9 strap crosses an M8
-strap of its own net. Each rail's bumps stand 50 um apart and the two
+25 um apart, centred on the die. The strip's straps stop 1 um above each
+slice and 0.5 um below it, where slice pins sit on the same M5 tracks as the
+straps. A bump sits where an M9 strap crosses an M8 strap of its own net. Each rail's bumps stand 50 um apart and the two
 rails' 35 um. M9 straps are 16 um wide, as wide as a pad, and M8 straps 2 um.
 
 M9 is thin, and a bump's current must enter its strap across the pad's whole
