@@ -1,5 +1,6 @@
-// Reset synchronizer, asserted at once and released on the clock, with a copy of
-// its last stage for each L2 port's ready gate
+// Reset synchronizer, asserted at once and released on the clock. Each L2 port's
+// ready gate has a register of its own one stage after the last, so that the first
+// stage feeds the second alone.
 module mae_reset_sync #(
   parameter COPIES = 6
 ) (
@@ -21,7 +22,7 @@ module mae_reset_sync #(
     end else begin
       first <= 1'b1;
       second <= first;
-      copy <= {COPIES{first}};
+      copy <= {COPIES{second}};
     end
   end
 
