@@ -7,11 +7,17 @@ source $::env(RC_TCL)
 set_dont_use $::env(DONT_USE)
 set_wire_rc -clock -layer M5
 
-# Fillers close the gaps in every row; decap cells would come too near the wires.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# Fill closes the gaps in every row. The strip holds about 28,600 um2 of cells in
+# 245,000 um2 of rows, and the two filler cells alone took 7.5 million instances, whose
+# layout the sign-off command's run could not hold in the machine's memory. Decap cells of
+# every flavour, up to eleven fillers wide, take most of the room; their metal is M1 alone,
+# below every signal wire of the top. A gap takes the flavour of the cells beside it.
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* \
+    DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose -report_file_name $::env(BUILD)/8_final.check.rpt
 puts "final: [check_wiring] wiring faults"
+detailed_route -check_only -output_drc $::env(BUILD)/8_final.drc.rpt
 
 # Verilog readers refuse a net and an instance of one name, which the clock tree and the
 # slice output buffers of runs before commit 2697a1b made; such a net takes a suffix.
