@@ -199,3 +199,23 @@ record beside this table.
      - -
      - -
      - 987.6 x 611.3 um die
+   * - slice_closure_second
+     - 334068b (build r2)
+     - mae_slice
+     - detailed route, ECO, sign-off slack and ir checks
+     - -2.2 (sign-off -5.6, 21 port ends)
+     - 0.0
+     - 16.2 (FF, sign-off)
+     - -
+     - 0
+     - 149.9 x 352.1 um core, 158,385 cells
+   * - slice_closure_second
+     - 22d3f55 (final build)
+     - mae_slice
+     - detailed route, ECO, GDS, views, sign-off slack check
+     - -55.3 (sign-off -57.5, 14 input ends)
+     - -0.1 (sign-off -0.16)
+     - 18.8 (FF, sign-off)
+     - -
+     - 0
+     - 149.9 x 352.1 um core, 157,620 cells
