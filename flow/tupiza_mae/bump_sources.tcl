@@ -5,16 +5,16 @@ read_db $::env(BUILD)/2_power.odb
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# straps of a net on one layer, as {low high} across the strap
+# straps of a net on one layer, as {low high} across the strap and {low high} along it
 proc straps {net layer axis} {
     set found {}
     foreach swire [[$::block findNet $net] getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
             if {$axis eq "x"} {
-                lappend found [list [$box xMin] [$box xMax]]
+                lappend found [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
             } else {
-                lappend found [list [$box yMin] [$box yMax]]
+                lappend found [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
             }
         }
     }
@@ -24,7 +24,8 @@ proc straps {net layer axis} {
 # A bump sits where an M9 strap crosses an M8 strap of its own net, so each rail's bumps
 # stand 50 um apart and the two rails' bumps 35 um. Its 16 um pad feeds the M9 strap at a
 # grid of three by three points 6 um apart, spread under the pad as finding R11 asks: a
-# single point per bump reads about twice the drop.
+# single point per bump reads about twice the drop. The M9 straps end on the outermost M8
+# straps, so the points of a pad there that would lie past a strap's end stand at its end.
 set spread {-6.0 0.0 6.0}
 set pad 16.0
 set text "# Bump feed points of the top, under each 16 um pad on the M9 straps (layer, x, y in um).\n"
@@ -41,9 +42,12 @@ foreach net {VDD VSS} {
         foreach row $rows {
             set y [expr {([lindex $row 0] + [lindex $row 1]) / 2.0 / $dbu}]
             incr bumps
+            set bottom [expr {[lindex $column 2] / $dbu + 0.1}]
+            set top [expr {[lindex $column 3] / $dbu - 0.1}]
             foreach dy $spread {
+                set point_y [expr {min($top, max($bottom, $y + $dy))}]
                 foreach dx $spread {
-                    lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+                    lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] $point_y]
                 }
             }
         }
