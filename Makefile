@@ -40,7 +40,7 @@ ROUTED_CHECKS := macros,grid,routing,slack
 
 # checks of every landing
 # Each step runs even when an earlier one failed, and the last line counts them.
-TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views check-routed-slice top-route check-early-slice check-early-top \
+TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views check-routed-slice check-routed-top check-early-slice check-early-top \
 	check-floorplan check-floorplan-case equiv-slice equiv-top equiv-case check-scan check-scan-case \
 	check-four-state check-four-state-case
 
