@@ -167,3 +167,53 @@ report.
 The final stage fills the rows with 7.5 million filler cells, since the strip
 holds 28,600 um2 of cells on 245,000 um2 of rows. The final DEF is 972 MB and
 the merged GDS 1.16 GB (``build/top_v3/8_final.gds``).
+
+Final stage and sign-off runs
+-----------------------------
+
+The final stage of v3 first filled the rows with the two filler cells alone,
+7.5 million instances (a 972 MB DEF and a 1.16 GB GDS). The sign-off command's
+whole run on that layout (``build/signoff/tupiza_mae``) ended when the machine
+ran out of memory, its own process holding 30 GB. Before that it passed lock,
+size, design, structure, equivalence (after the final stage renamed 1,637 nets
+that shared a name with an instance, which the equivalence check's reader
+refused), RTL, coverage, bench and placement, and it failed:
+
+- LVS: the slice's GDS had no run of its own in which DRC and LVS passed, so
+  the command took the slice as not drawn as in its library and traced no
+  connections.
+- Crossings: the reset synchronizer's first stage fed the six copies for the
+  L2 ready gates (fixed in RTL at 1d9da3f), and the slices' 42 constant
+  outputs had no entry (listed as static crossings at eb19b7d).
+
+The final stage now fills with decap cells first (0.8 million instances, a
+393 MB DEF and a 691 MB GDS), with 0 router violations after fill. A run of the
+layout and timing checks on that layout (``build/signoff/tupiza_mae.layout``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - grid, macros, power, parasitics, corners
+     - pass
+   * - ir
+     - error: the bump feed points of the pads on the outermost M8 straps lay
+       6 um past the ends of the M9 straps (generator fixed at 3a3e81a)
+   * - slack
+     - fail: setup at SS -644 ps (27,049 of 56,037 ends), TT -406 ps, FF
+       -273 ps, on the crossings; output setup at SS -262 ps at
+       ``mc_5_wreq_addr[5]``; hold -27.6 ps at FF from ``mc_5_trdat_valid``
+       into slice 5 (1,437 ends) and -9.1 ps at TT; recovery -244 ps at SS into
+       the reset synchronizer's copies; the slice's minimum period over 740 ps
+       by 49.5 ps (the landing build's routed slice)
+   * - electrical
+     - fail: slew over the limit at 1,529 pins at SS, worst 768 ps at
+       ``u_slice3/mc_wreq_addr[5]``, where the slices drive long top wires with
+       cells sized for a short one
+
+Run v5 (``build/top_v5``) builds the top from the RTL and flow of commit
+867e359 on the slice of 22d3f55 (``build/slice_close``): placement -318.3 ps,
+0 router violations after routing and after fill, setup -689.7 ps at SS and
+-280.2 ps at FF, hold +17.5 ps at SS and -3.2 ps at FF, 201,369 cells, and no
+net renamed at the final stage.
