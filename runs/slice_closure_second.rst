@@ -214,3 +214,18 @@ Open
   ways, since it picks the budgets' reference register for both corners at
   once. Sign-off's check of clock slew, constraints and exceptions was not run
   in this round, nor the whole sign-off run.
+
+Sign-off runs of the final build
+--------------------------------
+
+A whole run of the final build (``signoff run`` on the configuration copy in
+``build/slice_close``, two jobs) passed lock, size, structure, design,
+crossings and equivalence, and was then ended by the machine running out of
+memory while runs of the top shared it. A run of the other checks on the same
+build (``build/signoff/mae_slice.rest``) passed grid, placement, RTL and LVS
+before this record was written; its timing, DRC, netlist simulation, bench,
+coverage, mutant and IR checks were still running. A build of the same commit
+at eight threads (``build/slice_ci``, the landing checks' thread count) gave
+the same final figures: -55.3 ps at SS on 3 ends, FF hold 15.4 ps, 157,620
+cells, 13.3% SLVT.
+
