@@ -13,7 +13,7 @@ synthesize = $(SYNTH) tools/synth.tcl top $(1) files $(2) sdc $(3) netlist $(4) 
 
 # place and route, which runs OpenROAD's Tcl
 # $(call pnr,SCRIPT,LOG)
-PNR := $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS)
+PNR := LAYOUT_HOOKS=tools/layout.tcl $(PIN) laypnr -exit -no_init -no_splash -threads $(THREADS)
 pnr = $(PNR) -log $(2) $(1) > /dev/null
 
 # layout pictures, which only OpenROAD draws, from a DEF
