@@ -10,7 +10,7 @@ runs used ``CPUS=0-7 THREADS=8`` and the routed slice of the landing build
 Cause
 -----
 
-The router's own routability check (``check_routability``, which routes a copy
+The router's own routability check (which routes a copy
 of a layout and foretells the first detailed route) was run on each stage of
 the landing build:
 

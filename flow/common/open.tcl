@@ -1,4 +1,5 @@
 # Views and design of one level, from the netlist or from the stage before
+source $::env(LAYOUT_HOOKS)
 foreach lef $::env(LEFS) {
     read_lef $lef
 }

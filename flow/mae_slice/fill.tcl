@@ -8,7 +8,7 @@ set_wire_rc -clock -layer M5
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose -report_file_name $::env(BUILD)/6_1_fill.check.rpt
-puts "fill: [check_wiring] wiring faults"
+puts "fill: [layout_wiring_faults] wiring faults"
 
 write_db $::env(BUILD)/6_1_fill.odb
 write_def $::env(BUILD)/6_1_fill.def

@@ -56,7 +56,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 # Setup repair stops early when its first steps leave the clock far from reach, and
 # then leaves hundreds of ends on weak cells; going on closes those that it can reach.
-set_opt_config -close_reachable 1
+layout_close_reachable
 repair_timing -setup
 detailed_placement
 check_placement -verbose -report_file_name $::env(BUILD)/2_place.check.rpt

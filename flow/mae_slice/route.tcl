@@ -14,8 +14,7 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
 # back at SS on the first netlist; hold keeps the margin of the stages before.
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_extraction_rules_file $::env(RCX_RULES)
-repair_routed_timing -rounds 2 -hold_margin 14 -extract_args {-for_timing -exact} \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
+layout_repair_routed 2 14 {-for_timing -exact} {-bottom_routing_layer M2 -top_routing_layer M6}
 detailed_route -check_only -output_drc $::env(BUILD)/5_route.drc.rpt
 
 # Extraction drops the router's patches, so the database is written before it.

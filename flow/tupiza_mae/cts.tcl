@@ -17,7 +17,7 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -signal -resistance 0.0161 -capacitance 0.183
 set_wire_rc -clock -layer M5
-set_effort high
+layout_effort high
 
 set block [ord::get_db_block]
 set db [ord::get_db]

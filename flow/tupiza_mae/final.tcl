@@ -16,7 +16,7 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
     DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose -report_file_name $::env(BUILD)/8_final.check.rpt
-puts "final: [check_wiring] wiring faults"
+puts "final: [layout_wiring_faults] wiring faults"
 detailed_route -check_only -output_drc $::env(BUILD)/8_final.drc.rpt
 
 # Verilog readers refuse a net and an instance of one name, which the clock tree and the

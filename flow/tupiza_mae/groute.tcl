@@ -8,7 +8,7 @@ set_dont_use $::env(DONT_USE)
 unset_dont_use {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L \
     HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L}
 set_wire_rc -clock -layer M5
-set_effort high
+layout_effort high
 
 # Pins stay on M1; the slices' abstracts close M1 to M6 over their outlines, and the
 # keep-out closes M1 to M5 over its square.
@@ -31,7 +31,7 @@ set trunks [lmap net [$block getNets] {
     $net getName
 }]
 puts "groute: [llength $trunks] trunk nets of the clock keep to M6 and M7"
-set_net_routing -layers M6-M7 $trunks
+layout_net_layers M6-M7 $trunks
 
 global_route -congestion_report_file $::env(BUILD)/6_groute.congestion.rpt -verbose
 

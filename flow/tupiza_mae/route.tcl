@@ -20,8 +20,7 @@ unset_dont_use {HB1xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R HB2x
     HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L}
 set_extraction_rules_file $::env(RCX_RULES)
 if {$::env(REPAIR_ROUNDS) > 0} {
-    repair_routed_timing -rounds $::env(REPAIR_ROUNDS) -hold_margin 5 -extract_args {-for_timing} \
-        -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+    layout_repair_routed $::env(REPAIR_ROUNDS) 5 {-for_timing} {-bottom_routing_layer M2 -top_routing_layer M7}
 }
 detailed_route -check_only -output_drc $::env(BUILD)/7_route.drc.rpt
 

@@ -1,4 +1,5 @@
 # Views of the top level, read by every stage
+source $::env(LAYOUT_HOOKS)
 
 foreach file [concat [list $::env(TECH_LEF)] $::env(CELL_LEFS) [list $::env(SLICE_LEF)]] {
     read_lef $file
