@@ -76,13 +76,16 @@ $(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/5_route.odb flow/mae_slice/fill.tcl 
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< RCX_RULES=$(RCX_RULES) \
 		$(call pnr,flow/mae_slice/fill.tcl,$(SLICE_BUILD)/6_1_fill.log)
 
-# The ECO round on the filled database gives the final database, DEF, netlist, parasitics
+# The ECO rounds on the filled database give the final database, DEF, netlist, parasitics
 # and, from these, the GDS and timing views. It times the layout by the parasitics that
 # SLICE_ECO_SPEF names, by default those extracted after fill.
 SLICE_ECO_SPEF ?= $(SLICE_BUILD)/6_1_fill.spef
 
+SLICE_ECO_ROUNDS ?= 2
+
 $(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_1_fill.odb flow/mae_slice/eco.tcl flow/mae_slice/report.tcl
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_ECO_SPEF) ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
+		ECO_ROUNDS=$(SLICE_ECO_ROUNDS) \
 		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/eco.tcl,$(SLICE_BUILD)/6_final.log)
 
 # The final slice timed in scan shift too, as sign-off times every mode.
