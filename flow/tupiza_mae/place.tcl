@@ -13,8 +13,8 @@ set_wire_rc -clock -layer M5
 
 # The strip holds far more room than cells, so repairs may spend area on the crossings,
 # and choose among all buffers for their repeaters.
-set_opt_config -area_per_period 60 -disable_buffer_pruning 1
-set_effort high
+layout_spend_area 60
+layout_effort high
 
 # Fences from the data flow: each L2 port's logic stays over its slice in a band along the
 # north edge, near its pins, and each column's landing logic over its slice in a band along
