@@ -219,3 +219,53 @@ record beside this table.
      - -
      - 0
      - 149.9 x 352.1 um core, 157,620 cells
+   * - slice_closure_third
+     - build f, not kept
+     - mae_slice
+     - detailed route, two ECO rounds
+     - -24.5
+     - -1.0
+     - 18.4 (FF)
+     - -
+     - 0
+     - 149.9 x 352.1 um core, 155,336 cells
+   * - slice_closure_third
+     - d99d166 (build g)
+     - mae_slice
+     - detailed route, two ECO rounds, GDS, views, whole sign-off run
+     - +3.8 (sign-off +0.3)
+     - 0.0
+     - 14.1 (FF; sign-off 18.8)
+     - -
+     - 0
+     - 149.9 x 352.1 um core, 159,752 cells
+   * - top_route_third
+     - run T1, four threads
+     - tupiza_mae
+     - detailed route, final stage
+     - -690.7
+     - -6,278
+     - -2.1 (FF)
+     - -
+     - 0
+     - 987.6 x 611.3 um die
+   * - top_route_third
+     - run T2, four threads
+     - tupiza_mae
+     - detailed route, final stage
+     - -735.0
+     - -7,746
+     - -55.8 (FF)
+     - -
+     - 0
+     - 987.6 x 611.3 um die
+   * - top_route_third
+     - ef967a2 (final build)
+     - tupiza_mae
+     - detailed route, final stage, GDS, sign-off slack check
+     - -649.9 (sign-off -605.6)
+     - -5,870
+     - -28.4 (FF; sign-off -31.1)
+     - -
+     - 0
+     - 987.6 x 611.3 um die, 196,322 cells
