@@ -106,7 +106,10 @@ signoff/mae_slice.toml -j 3 --record``, out folder
 ``build/signoff/mae_slice.whole``). The top's flow, its slack check, the
 equivalence, scan and four-state checks and the flat timing runs shared the
 machine with it; one top flow was stopped when memory ran short, and run again
-after the run's simulator builds:
+after the run's simulator builds. The run took 4 hours 8 minutes (two constraint
+audits of about 70 minutes each) and ended in SIGNOFF PASS mae_slice: 27
+checks passed, and frozen, antenna, rebuilt, levels, goals, faults and record
+were not applicable (record wrote its 21 figures to ``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
@@ -162,25 +165,25 @@ after the run's simulator builds:
    * - slack
      - pass, 36 of 36 items passed
    * - clocks
-     - still running when this record was written
+     - pass, 10 of 10 items passed
    * - electrical
      - pass, 13 of 13 items passed
    * - sdc
-     - still running when this record was written
+     - pass, 20 of 20 items passed
    * - constrained
-     - still running when this record was written
+     - pass, 19 of 19 items passed
    * - exceptions
-     - still running when this record was written
+     - pass, 3 of 3 items passed
    * - rebuilt
      - not applicable, no [[rebuilt]] view is listed
    * - levels
-     - still running when this record was written
+     - not applicable, no macro is a hardened block with a gds and no netlist
    * - goals
-     - still running when this record was written
+     - not applicable, no [[goal]] has a bound
    * - faults
-     - still running when this record was written
+     - not applicable, no [[fault]] is listed for this run
    * - record
-     - still running when this record was written
+     - not applicable, 21 figures were written to runs/signoff.csv, not compared
 
 Its timing reports give, in both modes:
 
