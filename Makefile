@@ -37,10 +37,15 @@ RTL_CHECKS := lock,design,bench,coverage,mutants
 # nothing are judged on the placed layouts by the early runs, since the constraint audit of the
 # routed slice runs for over 40 minutes; make signoff runs it in the whole run.
 ROUTED_CHECKS := macros,grid,routing,slack
+# The sign-off command's routing check of the top reads over six million um of wire and
+# took 94 minutes of the landing checks' three hours, so the landing checks hold the top to
+# its router's own findings (check-router-top) and make signoff runs that check in the
+# whole run.
+TOP_ROUTED_CHECKS := macros,grid,slack
 
 # checks of every landing
 # Each step runs even when an earlier one failed, and the last line counts them.
-TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views check-routed-slice check-routed-top check-early-slice check-early-top \
+TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views check-routed-slice check-routed-top check-router-top check-router-case check-early-slice check-early-top \
 	check-floorplan check-floorplan-case equiv-slice equiv-top equiv-case check-scan check-scan-case \
 	check-four-state check-four-state-case
 
@@ -66,7 +71,17 @@ check-routed-slice: slice-gds
 	$(SIGNOFF) run signoff/mae_slice.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/mae_slice.routed
 
 check-routed-top: top-gds
-	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/tupiza_mae.routed
+	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only $(TOP_ROUTED_CHECKS) --out build/signoff/tupiza_mae.routed
+
+# the router's findings on the final top: no violation and no wiring fault
+check-router-top: top-final
+	python3 tests/router/check_router.py top $(TOP_BUILD)/8_final.log $(TOP_BUILD)/8_final.drc.rpt
+
+# its failing case: a report with one short and a log with two wiring faults
+check-router-case:
+	! python3 tests/router/check_router.py case tests/cases/router_violation/8_final.log \
+		tests/cases/router_violation/8_final.drc.rpt > build/check_router_case.log
+	grep -q '^FAIL router/case: .*lists 1 violations; 2 wiring faults' build/check_router_case.log
 
 check-early-slice: slice-place
 	$(SIGNOFF) run signoff/mae_slice.toml --early build/mae_slice/2_place.def --out build/signoff/mae_slice.early
