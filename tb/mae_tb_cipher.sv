@@ -175,7 +175,7 @@ module mae_tb_cipher
         rsp_keystream <= '0;
         rsp_pad <= '0;
       end
-      req_ready <= !chance(random_state, cph_stall_percent[SLICE]);
+      req_ready <= !chance(random_state, cph_stall_percent[SLICE]) && cycle + 1 >= cph_hold_until[SLICE];
     end
   end
 

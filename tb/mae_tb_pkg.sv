@@ -46,6 +46,7 @@ package mae_tb_pkg;
   int cph_latency_min[SLICES] = '{1, 1, 1, 1, 1, 1};
   int cph_latency_max[SLICES] = '{8, 8, 8, 8, 8, 8};
   int cph_stall_percent[SLICES] = '{0, 0, 0, 0, 0, 0};
+  longint cph_hold_until[SLICES] = '{0, 0, 0, 0, 0, 0};
   int trace_slice = -1;
   int req_gap_percent[PORTS] = '{0, 0, 0, 0, 0, 0};
   int rsp_stall_percent[PORTS] = '{0, 0, 0, 0, 0, 0};

@@ -592,6 +592,7 @@ module tupiza_mae_tb;
       cph_latency_min[s] = 1;
       cph_latency_max[s] = 8;
       cph_stall_percent[s] = 0;
+      cph_hold_until[s] = 0;
     end
     for (int p = 0; p < PORTS; p++) begin
       req_gap_percent[p] = 0;
@@ -1289,6 +1290,7 @@ module tupiza_mae_tb;
     end_test("r4_overflow_level0");
     walk_other_key();
     walk_holds_line_requests();
+    line_register_after_miss();
 
     // A sector under level-3 line 1: its four lines leave the cache from the
     // bottom up, pushed by lines under level-3 line 0, so that line 1 is
@@ -1412,6 +1414,64 @@ module tupiza_mae_tb;
                          trigger[s].t_response));
     end
     end_test("walk_holds_line_requests");
+  endtask
+
+  // The line register holds the last line used and writes it to the data
+  // SRAMs when another line takes its place, or when a miss hands the SRAMs
+  // to the walker. Sector p of line P is written three times with reads of
+  // line Q between, so that P leaves the register for a hit once, and the
+  // third write's counter reaches the SRAMs only when a miss on line M
+  // flushes the register. Reads of the clean lines M and Q must then leave
+  // that counter in place for the read of p.
+  task automatic line_register_after_miss();
+    bit [24:0] sector_p;
+    bit [24:0] sector_q;
+    bit [24:0] sector_m;
+    begin_test("line_register_after_miss");
+    setup();
+    sector_p = 25'h0430045;
+    sector_q = 25'h0430087;
+    sector_m = 25'h04300c9;
+    for (int s = 0; s < SLICES; s++)
+      void'(wr(s, s, sector_p, pattern(88, 1)));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      void'(rd(s, s, sector_q));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      void'(wr(s, s, sector_p, pattern(88, 2)));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      void'(rd(s, s, sector_q));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      void'(wr(s, s, sector_p, pattern(88, 3)));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      void'(rd(s, s, sector_m));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      void'(rd(s, s, sector_q));
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      void'(rd(s, s, sector_p));
+    drain();
+    // the read asks for the keystream of the last write's counter
+    for (int s = 0; s < SLICES; s++) begin
+      cipher_list list;
+      line_record line;
+      bit [69:0] counter;
+      bit [69:0] expected;
+      list = cipher_log[block_key(s, {1'b0, sector_p})];
+      counter = list[list.size() - 1].counter;
+      line = get_line0(s, sector_p);
+      expected = {line.major, 6'(line.minor[sector_p[5:0]])};
+      checks++;
+      if (counter != expected)
+        fail($sformatf("slice %0d read sector 0x%07h under counter %016h.%02h, not %016h.%02h of its last write",
+                       s, sector_p, counter[69:6], counter[5:0], expected[69:6], expected[5:0]));
+    end
+    end_test("line_register_after_miss");
   endtask
 
   // An overflow walk meets a sector last written under another key slot,
@@ -2012,6 +2072,50 @@ module tupiza_mae_tb;
         mc_twreq_ready_every[s] = 0;
     end
     end_test("tag_block_back_at_once");
+    cipher_requests_after_stall();
+  endtask
+
+  // The cipher block holds its request ready low while four reads of one
+  // tag block wait for keystream, the first already on the link when the
+  // other three arrive. The link's two-entry buffer takes the second behind
+  // it, so once ready rises the four requests leave in consecutive cycles.
+  task automatic cipher_requests_after_stall();
+    bit [24:0] base;
+    bit first_held[SLICES];
+    begin_test("cipher_requests_after_stall");
+    setup();
+    base = 25'h0750000;
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 4; i++)
+        void'(wr(s, s, base + 25'(i), pattern(164, i)));
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      cph_hold_until[s] = cycle + 300;
+      void'(rd(s, s, base));
+    end
+    wait_cycles(100);
+    for (int s = 0; s < SLICES; s++) begin
+      first_held[s] = cph_req_valid[s] === 1'b1;
+      if (!first_held[s])
+        fail($sformatf("bench: no cipher request of slice %0d waits on its held link", s));
+      for (int i = 1; i < 4; i++)
+        void'(rd(s, s, base + 25'(i)));
+    end
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      longint sent[4];
+      for (int i = 0; i < 4; i++) begin
+        cipher_list list;
+        list = cipher_log[block_key(s, {1'b0, base + 25'(i)})];
+        sent[i] = list[list.size() - 1].when;
+      end
+      for (int i = 1; i < 4; i++)
+        if (first_held[s] && sent[i] != sent[i - 1] + 1)
+          fail($sformatf("slice %0d cipher requests after a held link: read %0d left at cycle %0d and read %0d at cycle %0d, not in consecutive cycles",
+                         s, i - 1, sent[i - 1], i, sent[i]));
+    end
+    settle_neighbours();
+    end_test("cipher_requests_after_stall");
   endtask
 
   // Writes and reads from every port over ten tag blocks of one slice in
