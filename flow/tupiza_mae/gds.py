@@ -2,10 +2,11 @@
 #
 # Run as: klayout -zz -rd tech=LYT -rd lefs="LEF ..." -rd cells="GDS ..." -rd slice=GDS
 #         -rd empty=REGEXP -rd design=NAME -rd routed=DEF -rd out=GDS -r flow/tupiza_mae/gds.py
-# The slice's GDS holds the kit's cells too, and vias of its own whose names can equal the
-# top's. Its kit cells are emptied and mapped onto the top's by name, so their shapes come
-# once; every other cell of it takes the prefix "mae_slice_" first, so that no via of one
-# level takes the other's shapes.
+# The slice's cells keep their names and contents as in the slice's own GDS, so that the
+# slice in the top is drawn exactly as the slice signed off at its own level. The top's own
+# vias take the prefix "tupiza_mae_" where the slice's GDS has a cell of the same name, so
+# that neither level's vias take the other's shapes. Kit cells that both levels use come
+# once, from the slice's GDS, which holds the kit's own layouts of them.
 import re
 import pya
 
@@ -20,42 +21,49 @@ layout.read(routed, options)
 top = layout.cell(design)
 if top is None:
     raise SystemExit(f"gds: no cell {design} in the DEF")
+if layout.cell("mae_slice") is None:
+    raise SystemExit("gds: the DEF has no mae_slice")
 
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
-kit_cells = set()
+for path in cells.split():
+    layout.read(path)
+
+# the slice's cell names, and the kit's
+block = pya.Layout()
+block.read(slice)
+if block.cell("mae_slice") is None:
+    raise SystemExit(f"gds: no cell mae_slice in {slice}")
+block_names = set(cell.name for cell in block.each_cell())
+kit_names = set()
 for path in cells.split():
     library = pya.Layout()
     library.read(path)
-    kit_cells.update(cell.name for cell in library.each_cell())
-    layout.read(path)
+    kit_names.update(cell.name for cell in library.each_cell())
 
-# the slice
-block = pya.Layout()
-block.read(slice)
-block_top = block.cell("mae_slice")
-if block_top is None:
-    raise SystemExit(f"gds: no cell mae_slice in {slice}")
-for cell in block.each_cell():
-    if cell.name in kit_cells:
+renamed = 0
+for cell in layout.each_cell():
+    name = cell.name
+    if cell.cell_index() == top.cell_index() or name == "mae_slice" or name in kit_names:
+        continue
+    if name in block_names:
+        cell.name = "tupiza_mae_" + name
+        renamed += 1
+# Cells of both levels are read once more from the slice's GDS, which adds to a cell of the
+# same name: the abstract and the shared kit cells are emptied first.
+for cell in layout.each_cell():
+    if cell.name == "mae_slice" or cell.name in block_names:
         cell.clear()
-    elif cell.cell_index() != block_top.cell_index() and not re.fullmatch(empty, cell.name):
-        cell.name = "mae_slice_" + cell.name
-target = layout.cell("mae_slice")
-if target is None:
-    raise SystemExit("gds: the DEF has no mae_slice")
-target.clear()
-mapping = pya.CellMapping()
-mapping.from_names_full(layout, target.cell_index(), block, block_top.cell_index())
-layers = pya.LayerMapping()
-layers.create_full(layout, block)
-target.copy_tree_shapes(block_top, mapping, layers)
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.AddToCell
+layout.read(slice, merge)
 
 missing = []
 for index in top.each_child_cell():
     child = layout.cell(index)
-    if child.is_empty() and not child.name.startswith("VIA") and not re.fullmatch(empty, child.name):
+    if child.is_empty() and not child.name.startswith("VIA") and not child.name.startswith("tupiza_mae_VIA") \
+            and not re.fullmatch(empty, child.name):
         missing.append(child.name)
 if missing:
     raise SystemExit(f"gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
@@ -65,4 +73,4 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
 result.write(out)
-print(f"gds: wrote {out}, {result.cell(design).dbbox()}")
+print(f"gds: {renamed} cells of the top renamed apart from the slice's; wrote {out}, {result.cell(design).dbbox()}")
