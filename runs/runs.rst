@@ -269,3 +269,43 @@ record beside this table.
      - -
      - 0
      - 987.6 x 611.3 um die, 196,322 cells
+   * - top_place_fourth
+     - run K3/K7, fences of ef967a2 changed, four threads
+     - tupiza_mae
+     - global route, stopped after 30 minutes
+     - -84.5 (placed)
+     - -48.7 (placed)
+     - -
+     - 202,194 tracks
+     - -
+     - 987.6 x 611.3 um die
+   * - top_place_fourth
+     - run K5, fences of ef967a2 changed, eight threads from the tree
+     - tupiza_mae
+     - global route
+     - -1,040.3 (placed -61.2)
+     - -8,624
+     - -98.3 (FF)
+     - 14,069 tracks, 310 edges short of tracks
+     - -
+     - 987.6 x 611.3 um die
+   * - top_place_fourth
+     - run K8, ef967a2 with barred buffers and reset fences, four threads
+     - tupiza_mae
+     - global route
+     - -449.0 (placed -262.9)
+     - -4,908
+     - +0.8 (FF)
+     - 1,749 tracks, 0 edges short
+     - -
+     - 987.6 x 611.3 um die
+   * - top_place_fourth
+     - run K9, K8 with the ports drawn in, eight threads
+     - tupiza_mae
+     - global route
+     - -458.7 (placed -194.7)
+     - -4,944
+     - -30.4 (FF)
+     - 3,092 tracks, 0 edges short
+     - -
+     - 987.6 x 611.3 um die
