@@ -16,11 +16,13 @@ sdc = ["constraints/tupiza_mae.func.sdc"]
 name = "shift"
 sdc = ["constraints/tupiza_mae.shift.sdc"]
 
-# the six channel slices, hardened once
+# the six channel slices, hardened once; their GDS is judged by the slice's own whole run
+# (make signoff runs it before the top's, into its default folder)
 [[macro]]
 name = "mae_slice"
 lef = "build/tupiza_mae/mae_slice.lef"
 gds = "build/mae_slice/6_final.gds"
+report = "build/signoff/mae_slice/report.json"
 lib = { slow = "build/mae_slice/views/mae_slice_SS.lib", typical = "build/mae_slice/views/mae_slice_TT.lib", fast = "build/mae_slice/views/mae_slice_FF.lib" }
 
 # SRAMs inside the slices, with the project's own simulation models
