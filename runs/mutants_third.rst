@@ -48,3 +48,9 @@ the unchanged RTL. The cases are in commit 77e8e30.
        every cycle in which it is used. With a watch on a copy of the RTL,
        the twelve bench runs dropped two entries, both walk children, and the
        mutant passed the eleven sign-off runs.
+
+The sign-off command's mutant check on the bench of commit 77e8e30
+(``signoff run signoff/mae_slice.toml --only mutants``, folder
+``build/signoff/mae_slice.mutants4``) caught 29 of 30 mutants over all modules
+and 20 of 20 in control logic, with one more control mutant proved equivalent;
+mutant 28 is the one survivor.
