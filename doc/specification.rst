@@ -1345,7 +1345,16 @@ The known long paths are the lanes' XOR trees (three stages), the tag compare
 into the data SRAM address (tag and data SRAMs abut the compare logic), the
 hazard table's compare and allocate (one cycle by rule), and the crossbar's
 one-cycle crossings, budgeted at 900 um and at most about 830 um in the
-floorplan (run record top_place_narrow).
+floorplan (run record top_place_narrow). That figure is the distance between
+the outer slices' centres. Each port's and column's band spans its slice, so
+the routed top's longest crossings, from a register at one band's far edge to
+one at the other's, with the strip's height between port and column bands,
+are 1,076 um, and they miss by up to 605.6 ps at SS (run record
+top_route_third). A chain of LVT inverters, the best repeaters that the SLVT
+share leaves, takes 527 ps a millimetre on M6 at the buses' extracted
+capacitance, so the crossing budget of about 590 ps holds a crossing of at most
+1.12 mm with perfect repeaters, and about 850 um at the repairs' 700 ps a
+millimetre after placement (run record top_place_fourth).
 
 The slice is about 150 um wide and twice as tall, and a signal that crosses its
 height takes about 150 ps of buffered wire, a fifth of the period. Its RTL
