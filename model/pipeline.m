@@ -5,10 +5,12 @@
 -- are scaled down: three hazard entries, a keystream window of two reads, one
 -- reserved keystream place for writes and one for line pads, a response
 -- queue of two, a tag-block buffer of one block, a counter cache of one line
--- (two in one run), two lane stages and one landing place a port. Sectors 0
--- and 1 share counter line 0 and tag block 0, sectors 2 and 3 line 1 and tag
--- block 1 (one run has one line of three sectors). Minor counters are one bit. Each switch below is true in the
--- specified design, and setting one false gives a known counterexample.
+-- (two in some runs) with its line register and three lookup stages, two
+-- lane stages and one landing place a port. Sectors 0 and 1 share counter
+-- line 0 and tag block 0, sectors 2 and 3 line 1 and tag block 1 (one run
+-- has one line of three sectors). Minor counters are one bit. Each switch
+-- below is true in the specified design, and setting one false gives a known
+-- counterexample.
 
 const
   PORTS : 2;
@@ -32,12 +34,12 @@ const
   -- request mix
   READS : true;
   WRITES : true;
+  CONFIGS : false;
   FIRST_SECTOR : 0;
   LAST_SECTOR : 3;
   PRELOAD : true;
 
   -- rules under test
-  LINE_HOLD : true;
   LOOKUPS_IN_ORDER : true;
   WINDOW_BY_ISSUE : true;
   RESERVE_PLACES : true;
@@ -46,6 +48,10 @@ const
   TAG_FETCH_WAITS : true;
   TAG_PLACE_FIRST : true;
   GRANT_OLDEST : true;
+  LINE_CHANGE_REWIND : true;
+  MINOR_FROM_LOADING : true;
+  FLUSH_BEFORE_WALK : true;
+  KEY_REFUSAL : true;
 
 type
   port_t : 0..PORTS-1;
@@ -60,14 +66,17 @@ type
   minor_t : 0..MINOR_MAX;
   root_t : 0..ROOT_MAX;
   stage_t : 0..LANE_STAGES-1;
+  subkey_t : 0..1;
 
-  op_t : enum { READ, WRITE };
-  phase_t : enum { FREE, LOOKUP, WALK_WAIT, READING, WRITING, ANSWER };
+  op_t : enum { READ, WRITE, CONFIG };
+  phase_t : enum { FREE, LOOKUP, WALK_WAIT, READING, MERGE_READ, MERGE_FORM, MERGE_WRITE, WRITING, ANSWER };
   step_t : enum { PLACE, QUEUED, ISSUED, IN_LANES };
   progress_t : enum { NONE, ASKED, HAVE };
   job_t : enum { IDLE, WRITEBACK, FETCH, WALK };
+  walk_step_t : enum { WAIT, READ_LINE, WRITE_LINE, CHILDREN_RUN };
   holder_t : enum { EMPTY, FETCHING, VALID };
   kind_t : enum { SECTOR_KEY, WRITE_KEY, LINE_PAD };
+  cache_state_t : enum { RUN, FLUSH, OWNED };
 
   counter_t : record
     major : major_t;
@@ -98,8 +107,7 @@ type
     sector : sector_t;
     looked : boolean;
     walking : boolean;
-    trigger : boolean;
-    old : counter_line_t;
+    parked : boolean;
     child : sector_t;
     counter : counter_t;
     plain : value_t;
@@ -107,6 +115,17 @@ type
     key : progress_t;
     sent : boolean;
     tagged : boolean;
+  end;
+
+  -- a counter lookup in one of the counter cache's three stages
+  lookup_stage_t : record
+    valid : boolean;
+    entry : entry_t;
+    index : line_t;
+    hit : boolean;
+    busy : boolean;
+    line : counter_line_t;
+    minor : minor_t;
   end;
 
   -- a read issued on mc_rreq, in issue order
@@ -155,17 +174,42 @@ var
     valid : boolean;
     op : op_t;
     sector : sector_t;
+    subkey : subkey_t;
     port : port_t;
     id : id_t;
   end;
 
   -- slice
+  loaded : array [subkey_t] of boolean;
+  sealed : boolean;
   entries : array [entry_t] of entry_record_t;
   root : array [line_t] of root_t;
+  -- counter cache: the lines in its SRAMs, the line register, the line
+  -- register's write-back and the three lookup stages
   cache : array [line_t] of record
     valid : boolean;
     dirty : boolean;
     line : counter_line_t;
+  end;
+  line_register : record
+    valid : boolean;
+    index : line_t;
+    dirty : boolean;
+    line : counter_line_t;
+  end;
+  line_writeback : record
+    valid : boolean;
+    index : line_t;
+    line : counter_line_t;
+  end;
+  stage1 : lookup_stage_t;
+  stage2 : lookup_stage_t;
+  stage3 : lookup_stage_t;
+  control : record
+    state : cache_state_t;
+    overflow : boolean;
+    index : line_t;
+    entry : entry_t;
   end;
   walker : record
     job : job_t;
@@ -176,7 +220,9 @@ var
     victim : stored_line_t;
     victim_index : line_t;
     evict : boolean;
-    sent : boolean;
+    step : walk_step_t;
+    entry : entry_t;
+    old : counter_line_t;
   end;
   issue : record
     fill : 0..QUEUE;
@@ -279,9 +325,20 @@ begin
   return exists e : entry_t do live(e) & entries[e].walking & line_of(entries[e].sector) = l endexists;
 end;
 
+function tree_key_loaded() : boolean;
+begin
+  return loaded[0] & loaded[1];
+end;
+
 function quiet() : boolean;
 begin
   return !input.valid & forall e : entry_t do !live(e) endforall & responses.fill = 0;
+end;
+
+function staged(e : entry_t) : boolean;
+begin
+  return (stage1.valid & stage1.entry = e) | (stage2.valid & stage2.entry = e)
+    | (stage3.valid & stage3.entry = e);
 end;
 
 -- the tag block that entry e waits for, if any
@@ -327,12 +384,73 @@ begin
     assert !cache[walker.victim_index].dirty "clean victim written";
     undefine cache[walker.victim_index];
     cache[walker.victim_index].valid := false;
+    -- with lookups running beside the walker, the line register may hold the victim
+    if control.state = RUN & line_register.valid & line_register.index = walker.victim_index then
+      assert !line_register.dirty "clean victim written";
+      undefine line_register;
+      line_register.valid := false;
+    end;
   end;
   cache[walker.index].valid := true;
   cache[walker.index].dirty := false;
   cache[walker.index].line := line;
   undefine walker.victim_index;
   undefine walker.evict;
+end;
+
+-- a miss: the walker writes back a dirty victim, then fetches the line, and
+-- a clean victim serves until the new line replaces it
+procedure start_miss(l : line_t);
+begin
+  walker.index := l;
+  walker.pad := NONE;
+  walker.beat := false;
+  walker.evict := false;
+  walker.job := FETCH;
+  if cached_count() >= CACHE_PLACES then
+    for v : line_t do
+      if !walker.evict & cache[v].valid then
+        walker.evict := true;
+        walker.victim_index := v;
+      end;
+    end;
+    alias victim : cache[walker.victim_index] do
+      if victim.dirty then
+        assert root[walker.victim_index] < ROOT_MAX "root counter past the model's bound";
+        root[walker.victim_index] := root[walker.victim_index] + 1;
+        walker.victim.line := victim.line;
+        walker.victim.parent := root[walker.victim_index];
+        walker.job := WRITEBACK;
+        undefine victim;
+        victim.valid := false;
+        walker.evict := false;
+      end;
+    end;
+  end;
+end;
+
+-- a miss runs beside the lookups only where its victim is clean
+function clean_miss() : boolean;
+var victim : line_t;
+var found : boolean;
+begin
+  if cached_count() < CACHE_PLACES then
+    return true;
+  end;
+  found := false;
+  for v : line_t do
+    if !found & cache[v].valid then
+      found := true;
+      victim := v;
+    end;
+  end;
+  return !cache[victim].dirty;
+end;
+
+procedure clear_stage(var stage : lookup_stage_t);
+begin
+  undefine stage;
+  stage.valid := false;
 end;
 
 -- queues
@@ -445,8 +563,8 @@ var old_counter : counter_t;
 var fresh : counter_t;
 begin
   alias entry : entries[e] do
-    old_counter := counter_of(entry.old, entry.child);
-    fresh.major := entry.old.major + 1;
+    old_counter := counter_of(walker.old, entry.child);
+    fresh.major := walker.old.major + 1;
     fresh.minor := 0;
     if is_zero(old_counter) then
       start_write(e, entry.child, fresh, 0);
@@ -457,6 +575,8 @@ begin
   end;
 end;
 
+-- after the last child the walk ends, and the triggering write is looked up
+-- again, which takes its minor from 0 to 1
 procedure next_child(e : entry_t);
 var counter : counter_t;
 begin
@@ -465,16 +585,23 @@ begin
       entry.child := entry.child + 1;
       start_child(e);
     else
-      entry.trigger := true;
-      counter.major := entry.old.major + 1;
+      counter.major := walker.old.major + 1;
+      counter.minor := 0;
+      entry.walking := false;
+      undefine walker;
+      walker.job := IDLE;
       if TRIGGER_MINOR_ONE then
-        counter.minor := 1;
+        entry.phase := LOOKUP;
+        undefine entry.child;
+        undefine entry.counter;
+        undefine entry.plain;
+        undefine entry.step;
+        undefine entry.key;
+        undefine entry.sent;
+        undefine entry.tagged;
       else
-        counter.minor := 0;
+        start_write(e, entry.sector, counter, 1 - written[entry.sector]);
       end;
-      cache[line_of(entry.sector)].line.minor[child_of(entry.sector)] := counter.minor;
-      cache[line_of(entry.sector)].dirty := true;
-      start_write(e, entry.sector, counter, 1 - written[entry.sector]);
     end;
   end;
 end;
@@ -513,8 +640,28 @@ begin
   return (walker.job = FETCH | walker.job = WRITEBACK) & walker.pad != NONE;
 end;
 
+-- A neighbour's choice that no unit can see in this cycle is left out of
+-- the rule's parameters, which saves rule firings and no state.
+function read_used() : boolean;
+begin
+  return issue.fill > 0 | reads.fill > 0 | tag_buffer.state = FETCHING
+    | walker.job = FETCH | walker.job = WRITEBACK;
+end;
+
+function write_used() : boolean;
+begin
+  return tag_writeback.valid | walker.job = WRITEBACK
+    | exists e : entry_t do live(e) & entries[e].phase = WRITING & entries[e].key != NONE
+        & !entries[e].sent endexists;
+end;
+
+function cipher_used() : boolean;
+begin
+  return ciphers.fill > 0;
+end;
+
 -- one clock cycle
-procedure cycle(offer : 0..2*LINES*CHILDREN; read_ready : boolean; write_ready : boolean;
+procedure cycle(offer : 0..2*LINES*CHILDREN+2; read_ready : boolean; write_ready : boolean;
                 cipher : boolean; grant : boolean);
 var progress : boolean;
 var cooperative : boolean;
@@ -532,11 +679,23 @@ var choice : 0..RESPONSES;
 var pass : boolean;
 var s : sector_t;
 var free : entry_t;
-var looked_up : boolean;
-var hit : boolean;
+var hit1 : boolean;
+var conflict1 : boolean;
+var lookup1 : boolean;
+var read1 : boolean;
+var fault1 : boolean;
+var miss1 : boolean;
+var overflow3 : boolean;
+var minor2 : minor_t;
+var line3 : counter_line_t;
+var next1 : lookup_stage_t;
+var next2 : lookup_stage_t;
+var next3 : lookup_stage_t;
+var chosen : boolean;
 begin
   progress := false;
-  cooperative := read_ready & write_ready & cipher
+  cooperative := (read_ready | !read_used()) & (write_ready | !write_used())
+    & (cipher | !cipher_used())
     & (grant | !(shown.valid & landing[shown.port] < LANDING));
 
   -- L2 ports drain their landing places
@@ -597,10 +756,13 @@ begin
           end;
           release(last.entry);
         else
-          s := entry.child;
-          counter.major := entry.old.major + 1;
-          counter.minor := 0;
-          start_write(last.entry, s, counter, last.value);
+          entry.phase := MERGE_READ;
+          entry.plain := last.value;
+          undefine entry.counter;
+          undefine entry.step;
+          undefine entry.key;
+          undefine entry.sent;
+          undefine entry.tagged;
         end;
       end;
       progress := true;
@@ -613,6 +775,25 @@ begin
   end;
   undefine lanes[0];
   lanes[0].valid := false;
+
+  -- merge buffer: a walk child's verified plaintext is read with the row's
+  -- mask, formed in a register and written, and the child's write follows
+  for e : entry_t do
+    alias entry : entries[e] do
+      if live(e) & entry.phase = MERGE_WRITE then
+        counter.major := walker.old.major + 1;
+        counter.minor := 0;
+        start_write(e, entry.child, counter, entry.plain);
+        progress := true;
+      elsif live(e) & entry.phase = MERGE_FORM then
+        entry.phase := MERGE_WRITE;
+        progress := true;
+      elsif live(e) & entry.phase = MERGE_READ then
+        entry.phase := MERGE_FORM;
+        progress := true;
+      end;
+    end;
+  end;
 
   -- read data from the memory controller, in issue order
   taken := false;
@@ -663,6 +844,7 @@ begin
   wreq_ready := write_ready & !(reads.fill > 0 & reads.item[0].shown);
   if read_ready & reads.fill > 0 & !reads.item[0].shown then
     reads.item[0].shown := true;
+    progress := true;
     if !reads.item[0].line then
       reads.item[0].text := data_memory[reads.item[0].sector];
     end;
@@ -755,7 +937,7 @@ begin
           progress := true;
         end;
         if entry.sent & entry.tagged then
-          if entry.walking & !entry.trigger then
+          if entry.walking then
             next_child(e);
           else
             written[entry.sector] := entry.plain;
@@ -770,10 +952,6 @@ begin
   for e : entry_t do
     if live(e) & entries[e].phase = ANSWER & responses.fill < RESPONSES then
       push_response(entries[e].id, entries[e].port, true);
-      if entries[e].walking then
-        walker.job := IDLE;
-        undefine walker.index;
-      end;
       release(e);
       progress := true;
     end;
@@ -790,7 +968,8 @@ begin
   end;
 
   -- counter-line fetch: the line read joins the read order, the pad is asked for
-  if walker.job = FETCH & walker.pad = NONE then
+  if walker.job = FETCH & walker.pad = NONE
+     & (control.state != RUN | (!stage1.valid & !stage2.valid & !stage3.valid)) then
     if root[walker.index] = 0 then
       install_line(zero_line());
       walker.job := IDLE;
@@ -805,6 +984,7 @@ begin
         slot.shown := false;
       end;
       issue.fill := issue.fill + 1;
+      assert tree_key_loaded() "counter line under a tree key not loaded";
       ciphers.item[ciphers.fill].kind := LINE_PAD;
       ciphers.item[ciphers.fill].counter.major := root[walker.index];
       ciphers.item[ciphers.fill].counter.minor := 0;
@@ -813,7 +993,8 @@ begin
       walker.beat := false;
       progress := true;
     end;
-  elsif walker.job = FETCH & walker.pad = HAVE & walker.beat then
+  elsif walker.job = FETCH & walker.pad = HAVE & walker.beat
+        & (control.state != RUN | (!stage1.valid & !stage2.valid & !stage3.valid)) then
     assert walker.fetched.parent = root[walker.index] "counter line from before its write-back";
     install_line(walker.fetched.line);
     walker.job := IDLE;
@@ -828,6 +1009,7 @@ begin
   sent_cipher := false;
   if ciphers.fill < CIPHER then
     if walker.job = WRITEBACK & walker.pad = NONE then
+      assert tree_key_loaded() "counter line under a tree key not loaded";
       ciphers.item[ciphers.fill].kind := LINE_PAD;
       ciphers.item[ciphers.fill].counter.major := walker.victim.parent;
       ciphers.item[ciphers.fill].counter.minor := 0;
@@ -921,116 +1103,320 @@ begin
     end;
   end;
 
-  -- overflow walk: starts once the older entries of its line that read their counter have gone
-  for e : entry_t do
-    alias entry : entries[e] do
-      if live(e) & entry.phase = WALK_WAIT & walker.job = IDLE
-         & cache[line_of(entry.sector)].valid
-         & !(WALK_WAITS & exists f : entry_t do f != e & live(f) & entries[f].looked
-               & line_of(entries[f].sector) = line_of(entry.sector) endexists) then
-        walker.job := WALK;
-        walker.index := line_of(entry.sector);
-        cache[line_of(entry.sector)].line.major := entry.old.major + 1;
-        for c : child_t do
-          cache[line_of(entry.sector)].line.minor[c] := 0;
-        end;
-        cache[line_of(entry.sector)].dirty := true;
-        entry.child := line_of(entry.sector) * CHILDREN;
-        start_child(e);
+  -- overflow walk: waits for the older entries of its line that read their
+  -- counter, takes the line into its line buffer, then writes it with the
+  -- major counter incremented and every minor cleared
+  if walker.job = WALK then
+    switch walker.step
+    case WAIT:
+      if !(WALK_WAITS & exists f : entry_t do f != walker.entry & live(f) & entries[f].looked
+             & line_of(entries[f].sector) = walker.index endexists) then
+        walker.step := READ_LINE;
         progress := true;
       end;
+    case READ_LINE:
+      walker.old := cache[walker.index].line;
+      walker.step := WRITE_LINE;
+      progress := true;
+    case WRITE_LINE:
+      cache[walker.index].line.major := walker.old.major + 1;
+      for c : child_t do
+        cache[walker.index].line.minor[c] := 0;
+      end;
+      cache[walker.index].dirty := true;
+      entries[walker.entry].child := walker.index * CHILDREN;
+      start_child(walker.entry);
+      walker.step := CHILDREN_RUN;
+      progress := true;
+    case CHILDREN_RUN:
     end;
   end;
 
-  -- counter lookup, one a cycle, in allocation order, stopped while the walker works
-  looked_up := false;
-  for e : entry_t do
-    alias entry : entries[e] do
-      hit := live(e) & cache[line_of(entry.sector)].valid;
-      if !looked_up & live(e) & entry.phase = LOOKUP & !(LINE_HOLD & walk_of(line_of(entry.sector)))
-         & ((walker.job = IDLE
-             & !(exists f : entry_t do live(f) & entries[f].phase = LOOKUP & entries[f].age < entry.age endexists))
-            | (!LOOKUPS_IN_ORDER & hit & entry.op = READ & walker.job != WALK)) then
-        looked_up := true;
-        if hit then
-          entry.looked := true;
-          counter := counter_of(cache[line_of(entry.sector)].line, entry.sector);
-          if entry.op = READ then
-            if is_zero(counter) then
-              assert written[entry.sector] = 0 "stale data";
-              entry.phase := ANSWER;
-            else
-              start_read(e, entry.sector, counter);
-            end;
-          elsif counter.minor < MINOR_MAX then
-            counter.minor := counter.minor + 1;
-            cache[line_of(entry.sector)].line.minor[child_of(entry.sector)] := counter.minor;
-            cache[line_of(entry.sector)].dirty := true;
-            start_write(e, entry.sector, counter, 1 - written[entry.sector]);
+  -- counter cache, stage one: a lookup in the line register as it will be
+  -- goes on, and one of another line reads the data SRAMs, or is rewound
+  -- while the line register changes, or misses
+  hit1 := false;
+  conflict1 := false;
+  lookup1 := false;
+  read1 := false;
+  fault1 := false;
+  miss1 := false;
+  if stage1.valid then
+    hit1 := stage1.hit;
+    conflict1 := LINE_CHANGE_REWIND & !hit1 & stage1.busy;
+    lookup1 := !hit1 & !conflict1;
+    read1 := lookup1 & cache[stage1.index].valid;
+    fault1 := !hit1 & !read1;
+    miss1 := lookup1 & !cache[stage1.index].valid & !stage2.valid;
+  end;
+
+  -- stage two takes the minor from the line that stage three will see
+  if stage2.valid then
+    s := entries[stage2.entry].sector;
+    if !stage2.hit then
+      minor2 := stage2.line.minor[child_of(s)];
+    elsif MINOR_FROM_LOADING & stage3.valid & !stage3.hit then
+      minor2 := stage3.line.minor[child_of(s)];
+    elsif line_register.valid then
+      minor2 := line_register.line.minor[child_of(s)];
+    else
+      minor2 := 0;
+    end;
+  end;
+
+  -- the line register's write-back takes the data SRAMs when stage one leaves them
+  if line_writeback.valid & !lookup1 & control.state = RUN then
+    cache[line_writeback.index].valid := true;
+    cache[line_writeback.index].dirty := true;
+    cache[line_writeback.index].line := line_writeback.line;
+    undefine line_writeback;
+    line_writeback.valid := false;
+    progress := true;
+  end;
+
+  -- stage three: the counter from the line, a write's minor incremented in
+  -- the line register, and an overflow rewinds the lookups for the walker
+  overflow3 := false;
+  if stage3.valid then
+    alias entry : entries[stage3.entry] do
+      if stage3.hit then
+        assert line_register.valid & line_register.index = stage3.index "stage three without its line";
+        line3 := line_register.line;
+      else
+        line3 := stage3.line;
+        if line_register.valid & line_register.dirty then
+          assert !line_writeback.valid "line write-back overwritten";
+          line_writeback.valid := true;
+          line_writeback.index := line_register.index;
+          line_writeback.line := line_register.line;
+        end;
+        line_register.valid := true;
+        line_register.index := stage3.index;
+        line_register.dirty := false;
+        line_register.line := line3;
+      end;
+      counter.major := line3.major;
+      counter.minor := stage3.minor;
+      overflow3 := entry.op = WRITE & stage3.minor = MINOR_MAX;
+      if overflow3 then
+        entry.looked := true;
+        entry.phase := WALK_WAIT;
+        control.state := FLUSH;
+        control.overflow := true;
+        control.index := stage3.index;
+        control.entry := stage3.entry;
+      else
+        entry.looked := true;
+        if entry.op = READ then
+          if is_zero(counter) then
+            assert written[entry.sector] = 0 "stale data";
+            entry.phase := ANSWER;
           else
-            entry.walking := true;
-            entry.old := cache[line_of(entry.sector)].line;
-            entry.phase := WALK_WAIT;
-          end;
-        elsif cached_count() < CACHE_PLACES | exists l : line_t do cache[l].valid & !walk_of(l) endexists then
-          -- miss: the walker writes back a dirty victim, then fetches the
-          -- line, and a clean victim serves until the new line replaces it
-          walker.index := line_of(entry.sector);
-          walker.pad := NONE;
-          walker.beat := false;
-          walker.evict := false;
-          walker.job := FETCH;
-          if cached_count() = CACHE_PLACES then
-            for l : line_t do
-              if !walker.evict & cache[l].valid & !walk_of(l) then
-                walker.evict := true;
-                walker.victim_index := l;
-              end;
-            end;
-            alias victim : cache[walker.victim_index] do
-              if victim.dirty then
-                assert root[walker.victim_index] < ROOT_MAX "root counter past the model's bound";
-                root[walker.victim_index] := root[walker.victim_index] + 1;
-                walker.victim.line := victim.line;
-                walker.victim.parent := root[walker.victim_index];
-                walker.job := WRITEBACK;
-                undefine victim;
-                victim.valid := false;
-                walker.evict := false;
-              end;
-            end;
+            start_read(stage3.entry, entry.sector, counter);
           end;
         else
-          looked_up := false;
+          counter.minor := counter.minor + 1;
+          line_register.line.minor[child_of(entry.sector)] := counter.minor;
+          line_register.dirty := true;
+          start_write(stage3.entry, entry.sector, counter, 1 - written[entry.sector]);
+        end;
+      end;
+    end;
+    progress := true;
+  end;
+
+  -- a miss stops the lookups. Only where lookups may pass a miss does a
+  -- read that misses wait aside while younger reads go on.
+  if miss1 & !overflow3 & control.state = RUN then
+    if !LOOKUPS_IN_ORDER & entries[stage1.entry].op = READ
+       & ((walker.job = IDLE & clean_miss() & !line_writeback.valid
+           & !(line_register.valid & line_register.dirty)
+           & !(stage3.valid & entries[stage3.entry].op = WRITE))
+          | ((walker.job = FETCH | walker.job = WRITEBACK) & walker.index = stage1.index)) then
+      entries[stage1.entry].parked := true;
+      if walker.job = IDLE then
+        start_miss(stage1.index);
+      end;
+    else
+      control.state := FLUSH;
+      control.overflow := false;
+      control.index := stage1.index;
+    end;
+    progress := true;
+  end;
+
+  -- the walker takes the SRAMs once the line register is written back
+  switch control.state
+  case FLUSH:
+    if overflow3 | miss1 then
+      -- the state was entered in this cycle
+    elsif FLUSH_BEFORE_WALK & line_writeback.valid then
+      cache[line_writeback.index].valid := true;
+      cache[line_writeback.index].dirty := true;
+      cache[line_writeback.index].line := line_writeback.line;
+      undefine line_writeback;
+      line_writeback.valid := false;
+      progress := true;
+    elsif FLUSH_BEFORE_WALK & line_register.valid & line_register.dirty then
+      cache[line_register.index].valid := true;
+      cache[line_register.index].dirty := true;
+      cache[line_register.index].line := line_register.line;
+      line_register.dirty := false;
+      progress := true;
+    elsif walker.job = IDLE then
+      if FLUSH_BEFORE_WALK then
+        undefine line_register;
+        line_register.valid := false;
+      end;
+      control.state := OWNED;
+      if control.overflow then
+        walker.job := WALK;
+        walker.step := WAIT;
+        walker.index := control.index;
+        walker.entry := control.entry;
+        entries[control.entry].walking := true;
+      else
+        start_miss(control.index);
+      end;
+      undefine control.overflow;
+      undefine control.index;
+      undefine control.entry;
+      progress := true;
+    end;
+  case OWNED:
+    if walker.job = IDLE then
+      if !FLUSH_BEFORE_WALK then
+        if line_writeback.valid then
+          cache[line_writeback.index].valid := true;
+          cache[line_writeback.index].dirty := true;
+          cache[line_writeback.index].line := line_writeback.line;
+          undefine line_writeback;
+          line_writeback.valid := false;
+        end;
+        if line_register.valid & line_register.dirty then
+          cache[line_register.index].valid := true;
+          cache[line_register.index].dirty := true;
+          cache[line_register.index].line := line_register.line;
+        end;
+        undefine line_register;
+        line_register.valid := false;
+      end;
+      control.state := RUN;
+      progress := true;
+    end;
+  case RUN:
+  end;
+
+  -- parked reads look up again once the walker is done
+  if !LOOKUPS_IN_ORDER & walker.job = IDLE then
+    for e : entry_t do
+      if live(e) & entries[e].parked then
+        entries[e].parked := false;
+      end;
+    end;
+  end;
+
+  -- stages move on, and the oldest lookup not in flight issues, reading the
+  -- tag SRAMs, unless a stage rewinds. With reads parked only reads pass.
+  clear_stage(next1);
+  clear_stage(next2);
+  clear_stage(next3);
+  if stage2.valid & !overflow3 then
+    next3 := stage2;
+    next3.minor := minor2;
+    if stage2.hit then
+      undefine next3.line;
+    end;
+  end;
+  if stage1.valid & !fault1 & !overflow3 then
+    next2 := stage1;
+    undefine next2.busy;
+    if read1 then
+      next2.line := cache[stage1.index].line;
+    end;
+    progress := true;
+  end;
+  if control.state = RUN & !overflow3 & !fault1
+     & !(walker.job = FETCH & walker.pad = HAVE & walker.beat) then
+    chosen := false;
+    for age : age_t do
+      for e : entry_t do
+        if !chosen & live(e) & entries[e].age = age & entries[e].phase = LOOKUP & !staged(e)
+           & !entries[e].parked then
+          chosen := true;
+          if entries[e].op = READ | !(exists f : entry_t do live(f) & entries[f].parked endexists) then
+            next1.valid := true;
+            next1.entry := e;
+            next1.index := line_of(entries[e].sector);
+            -- the line that the line register will hold, as the issue sees it
+            if stage1.valid then
+              next1.hit := stage1.index = next1.index;
+            elsif stage2.valid then
+              next1.hit := stage2.index = next1.index;
+            elsif stage3.valid then
+              next1.hit := stage3.index = next1.index;
+            else
+              next1.hit := line_register.valid & line_register.index = next1.index;
+            end;
+            if !next1.hit then
+              next1.busy := line_writeback.valid | (stage1.valid & !hit1)
+                | (stage2.valid & !stage2.hit) | (stage3.valid & !stage3.hit);
+            end;
+          end;
         end;
       end;
     end;
   end;
+  stage1 := next1;
+  stage2 := next2;
+  stage3 := next3;
 
-  -- hazard table: compare and allocate the request at the head of the input
-  if input.valid & live_count() < ENTRIES
-     & !(exists f : entry_t do live(f) & (entries[f].sector = input.sector
-           | (LINE_HOLD & entries[f].walking & line_of(entries[f].sector) = line_of(input.sector))) endexists) then
-    free := 0;
-    for e : entry_t do
-      if !live(e) then
-        free := e;
+  -- hazard table: compare and allocate the request at the head of the input.
+  -- A configuration packet for slot 0 loads a subkey until the seal closes,
+  -- and reads and writes are refused until both subkeys are loaded.
+  if input.valid then
+    if input.op = CONFIG then
+      if responses.fill < RESPONSES then
+        if !sealed then
+          loaded[input.subkey] := true;
+        end;
+        push_response(input.id, input.port, true);
+        undefine input;
+        input.valid := false;
+        progress := true;
       end;
+    elsif KEY_REFUSAL & !tree_key_loaded() then
+      if responses.fill < RESPONSES then
+        push_response(input.id, input.port, true);
+        undefine input;
+        input.valid := false;
+        progress := true;
+      end;
+    elsif live_count() < ENTRIES
+       & !(exists f : entry_t do live(f) & (entries[f].sector = input.sector
+             | (entries[f].walking & line_of(entries[f].sector) = line_of(input.sector))) endexists) then
+      free := 0;
+      for e : entry_t do
+        if !live(e) then
+          free := e;
+        end;
+      end;
+      alias entry : entries[free] do
+        entry.phase := LOOKUP;
+        entry.age := live_count() - 1;
+        entry.id := input.id;
+        entry.port := input.port;
+        entry.op := input.op;
+        entry.sector := input.sector;
+        entry.looked := false;
+        entry.walking := false;
+        entry.parked := false;
+      end;
+      sealed := true;
+      undefine input;
+      input.valid := false;
+      progress := true;
     end;
-    alias entry : entries[free] do
-      entry.phase := LOOKUP;
-      entry.age := live_count() - 1;
-      entry.id := input.id;
-      entry.port := input.port;
-      entry.op := input.op;
-      entry.sector := input.sector;
-      entry.looked := false;
-      entry.walking := false;
-      entry.trigger := false;
-    end;
-    undefine input;
-    input.valid := false;
-    progress := true;
   end;
 
   -- the crossbar lands a new request
@@ -1038,11 +1424,16 @@ begin
     input.valid := true;
     input.id := offered;
     input.port := offered % PORTS;
-    input.sector := FIRST_SECTOR + (offer - 1) / 2;
-    if (offer - 1) % 2 = 0 then
-      input.op := READ;
+    if offer > 2 * LINES * CHILDREN then
+      input.op := CONFIG;
+      input.subkey := offer - 2 * LINES * CHILDREN - 1;
     else
-      input.op := WRITE;
+      input.sector := FIRST_SECTOR + (offer - 1) / 2;
+      if (offer - 1) % 2 = 0 then
+        input.op := READ;
+      else
+        input.op := WRITE;
+      end;
     end;
     offered := offered + 1;
   end;
@@ -1140,8 +1531,23 @@ begin
       end;
     end;
   end;
+  undefine line_register;
+  line_register.valid := false;
+  undefine line_writeback;
+  line_writeback.valid := false;
+  clear_stage(stage1);
+  clear_stage(stage2);
+  clear_stage(stage3);
+  undefine control;
+  control.state := RUN;
   undefine walker;
   walker.job := IDLE;
+  -- after reset the tree key is unloaded and slot 0 open, and every other
+  -- run starts with the key loaded and sealed
+  for k : subkey_t do
+    loaded[k] := !CONFIGS;
+  end;
+  sealed := !CONFIGS;
   issue.fill := 0;
   undefine issue.item;
   reads.fill := 0;
@@ -1171,13 +1577,15 @@ begin
   idle := 0;
 end;
 
-ruleset offer : 0..2*LINES*CHILDREN; read_ready : boolean; write_ready : boolean;
+ruleset offer : 0..2*LINES*CHILDREN+2; read_ready : boolean; write_ready : boolean;
         cipher : boolean; grant : boolean do
   rule "cycle"
     (offer = 0 | (offered < REQUESTS & !input.valid
-       & offer <= 2 * (LAST_SECTOR - FIRST_SECTOR + 1)
-       & (READS | (offer - 1) % 2 = 1) & (WRITES | (offer - 1) % 2 = 0)))
+       & ((offer <= 2 * (LAST_SECTOR - FIRST_SECTOR + 1)
+           & (READS | (offer - 1) % 2 = 1) & (WRITES | (offer - 1) % 2 = 0))
+          | (CONFIGS & offer > 2 * LINES * CHILDREN))))
     & (!grant | (shown.valid & landing[shown.port] < LANDING))
+    & (!read_ready | read_used()) & (!write_ready | write_used()) & (!cipher | cipher_used())
   ==>
   begin
     cycle(offer, read_ready, write_ready, cipher, grant);
