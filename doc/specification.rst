@@ -1405,6 +1405,28 @@ that no sector is written twice under one counter, that each keystream and
 grant meets its own request, and that nothing deadlocks while the neighbours
 cooperate.
 
+The pipeline model now also holds the stages that timing closure added
+(protocol models' document, section Pipeline model): the counter cache's three
+lookup stages with its line register and write-back register, the walker's
+read-modify-write of a line and the triggering write's second lookup after a
+walk, the merge buffer's three steps for a walk child, and the refusal of reads
+and writes until both subkeys of slot 0 are loaded, with a run that starts from
+the state a reset leaves. Four more rules are seen to matter there: a lookup of
+another line that reads the data SRAMs while the line register changes is
+rewound (without it, keystream reuse), a lookup takes its minor from the line
+that the lookup ahead is loading (stale data), the line register is written
+back before the walker takes the SRAMs (a false authentication failure), and
+the refusal before the tree key is loaded (a counter line tagged under a key
+not loaded). Stopping lookups for the walker's whole job makes the line hold of
+the pipeline model redundant there; the message model keeps it. Where the RTL
+differs from this specification, the model follows the specification: the
+walker's read-modify-write takes four states in ``mae_walker.v`` (read, take,
+form, write) against the two cycles stated here, and the merge buffer merges a
+sector's plaintext as its beat enters the lanes, before the tag check, with the
+result dropped when the check fails, where this specification merges after
+verification. The counter cache's drain and resume cycles and its result queue
+are not modelled.
+
 Neither model covers partial writes (so neither checks their two lookups),
 configuration packets, ``MEM_ERROR``, walks above level 0 or more than one
 slice, and livelock is not checked. The pipeline model also leaves out reset
