@@ -290,14 +290,14 @@ record beside this table.
      - -
      - 987.6 x 611.3 um die
    * - top_place_fourth
-     - run K8, ef967a2 with barred buffers and reset fences, four threads
+     - run K8, ef967a2 with barred buffers and reset fences, four threads to global route, eight after
      - tupiza_mae
-     - global route
-     - -449.0 (placed -262.9)
-     - -4,908
-     - +0.8 (FF)
+     - detailed route, final stage
+     - -627.4 (global route -449.0, placed -262.9)
+     - -5,607
+     - -10.2 (FF)
      - 1,749 tracks, 0 edges short
-     - -
+     - 0
      - 987.6 x 611.3 um die
    * - top_place_fourth
      - run K9, K8 with the ports drawn in, eight threads

@@ -95,7 +95,9 @@ Runs
    * - K8
      - the committed fences, with K2's barred buffers and reset fences
      - -262.9 ps / -1,029 ns
-     - tree -324.5 ps / -2,774 ns; global route -449.0 ps / -4,908 ns
+     - tree -324.5 ps / -2,774 ns; global route -449.0 ps / -4,908 ns;
+       routed and filled -627.4 ps / -5,607 ns (FF -266.0 ps), hold -16.8 ps
+       at SS and -10.2 ps at FF, recovery -343.0 ps, 0 router violations
    * - K9
      - K8 with each port's band drawn to 0.75 of its offset and width
      - -194.7 ps / -680 ns
@@ -117,7 +119,9 @@ What they show
   entry's clock gate is clocked about 240 ps before its registers, so the
   enable has about 35 ps of wire (K5: -195.6 ps after the tree).
 - The committed fences with the barred buffers (K8) or with the ports drawn
-  in (K9) gain 35 to 45 ps at global route over H. Their global routes leave
+  in (K9) gain 35 to 45 ps at global route over H, and K8 ends 22.5 ps better
+  than H after routing (-627.4 against -649.9 ps, with hold at -16.8 and
+  -10.2 ps against -21.3 and -28.4 ps), but its recovery is worse. Their global routes leave
   1,749 and 3,092 tracks over the adjusted capacity with no edge short of
   real tracks, against 1,736 for H; K5 left 14,069, with 310 edges short. In K9 the worst ends at
   global route are L2 inputs into the request entries, padded for hold at FF
