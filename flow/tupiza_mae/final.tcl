@@ -31,6 +31,27 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed apart from instances"
 
+# The bumps feed the M8/M9 mesh, so each supply's pins are its M9 straps, on which the
+# bumps land; the grid stage took off the pins that it gave at the die's edges.
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterms [$net getBTerms]
+    if {[llength $bterms] != 1} { error "final: $net_name has [llength $bterms] ports, not one" }
+    set bterm [lindex $bterms 0]
+    set pins 0
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+            $bpin setPlacementStatus FIRM
+            incr pins
+        }
+    }
+    if {$pins == 0} { error "final: no M9 strap of $net_name for its pins" }
+    puts "final: $net_name has $pins pins on its M9 straps"
+}
+
 save_stage 8_final
 write_verilog $::env(BUILD)/8_final.v
 
