@@ -1256,21 +1256,47 @@ Power
 -----
 
 Slices carry their supplies at or below M6, with M6 straps as block pins. The
-top carries its strips' cells on M2 rails with M5 straps every 10.8 um for
-each rail and pairs of M6 straps, joins the slices' M6 pins with M7 straps
-5.4 um apart for each rail, and feeds everything from an M8 and M9 mesh under
-the bumps. The mesh has each rail every 50 um on M8 and M9, the two rails
-25 um apart, centred on the die. The strip's straps stop 1 um above each
-slice and 0.5 um below it, where slice pins sit on the same M5 tracks as the
-straps. A bump sits where an M9 strap crosses an M8 strap of its own net. Each rail's bumps stand 50 um apart and the two
-rails' 35 um. M9 straps are 16 um wide, as wide as a pad, and M8 straps 2 um.
+top carries its strips' cells on M1 and M2 rails with M5 straps 2.7 um apart
+for each rail, the two rails interleaved, and pairs of M6 straps every 10.8 um.
+M7 straps 0.288 um wide, 5.4 um apart for each rail, join the strips' M6 and
+the slices' M6 pins. The strip's straps stop 1 um above each slice and 0.5 um
+below it, where slice pins sit on the same M5 tracks as the straps.
 
-M9 is thin, and a bump's current must enter its strap across the pad's whole
-width. Each pad feeds the M9 strap at a grid of three by three points 6 um
+Above M7 the kit's rules shape the mesh. M8 and M9 shapes may be at most 2 um
+wide, and shapes with edges over 1 um long stand at least 1 um apart. A V6 cut
+must span its M7 strap's width, which the kit's wide power via does at 0.288 um
+(cuts 80 nm apart, since the via rule's own pitch leaves 34 nm where 45 are
+needed), and a V7 cut must stand on an edge of its M8 shape across M8's
+direction. So:
+
+- M9 is straps 1.96 um wide at a 3 um pitch over the whole die. Under each
+  bump, six straps of its rail stand together, 16.96 um across, as wide as the
+  16 um pad. In each 50 um the pattern is a VDD group, a VSS and a VDD strap, a
+  VSS group, a VDD and a VSS strap, so that each rail's bump columns stand
+  50 um apart and the two rails' 25 um.
+- M8 is rows 1.96 um tall at a 3 um pitch, the rails alternating. Each row is
+  cut into segments from one M7 strap of its rail to the next but one, with a
+  gap of one strap after each, and each row of a rail starts one strap further
+  than the row before, so that the segments and the M7 straps make one mesh.
+  Each segment's ends carry a column of V7 cuts on the end's edge, and V8
+  arrays join it to every M9 strap of its rail that crosses it whole.
+
+Each rail's bumps stand 50 um apart up their columns, VDD's first 8 um above
+the straps' south end and VSS's 25 um above that, so the two rails' bumps are
+35 um apart. M9 is thin, and a bump's current must enter the straps across the
+pad's whole width: each pad feeds every strap under it at three points 6 um
 apart. One feed point a bump reads about twice the drop of points spread under
 the pad, which would hold the top's share only below about 1.2 W/mm2. A
 slice's SRAMs alone draw 19.3 mW, 0.38 W/mm2 over the 154 x 328 um slice,
 before any logic switches.
+
+The crossings' repeaters gather at the fences' edges in bands of up to
+9 W/mm2 (60 mW in a band 6.5 um tall across the die, just above the columns'
+fences, on the top of run record top_route_third), where the drop lies in the
+rails, their via stacks and M5 between the M6 straps; the M5 straps' 2.7 um
+pitch is set for those bands. The rows beside the keep-out stop short of it as
+the rows through it do, since their outer rail lies on its edge, where no M5
+strap can join it.
 
 The 3% static drop is shared between the levels, since their drops add: 1% to
 the slice and 2% to the top. The SRAMs are counted at 3 mW (256x128), 2.5 mW

@@ -98,9 +98,12 @@ set keepout [list [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $k
 lassign $keepout keep_x1 keep_y1 keep_x2 keep_y2
 
 # Rows lie only in the south row strip and the north strip, never in the channels or the
-# side margins: rows under 14 um beside a block get no tap. Rows that meet the keep-out
-# stop short of its edges, on whole sites. The rows also keep one row from the die's south
-# and north edges, so that no rail reaches beyond the die.
+# side margins: rows under 14 um beside a block get no tap. Rows that meet the keep-out,
+# and the row on each side of it, stop short of its edges, on whole sites: the outer rail
+# of the rows beside it lies on its edge, where the M5 straps that stop at the keep-out
+# can't join it, and the cells on that rail read the top's worst drop (26 mV). The rows
+# also keep one row from the die's south and north edges, so that no rail reaches beyond
+# the die.
 foreach row [$block getRows] { odb::dbRow_destroy $row }
 proc make_rows {first last x1 x2} {
     set x1 [expr {int(ceil($x1 / $::site_width - 1e-9))}]
@@ -112,8 +115,8 @@ proc make_rows {first last x1 x2} {
     }
 }
 set top_row [expr {$strip_first_row + $strip_rows}]
-set keep_row1 [expr {int(floor($keep_y1 / $row_height))}]
-set keep_row2 [expr {int(ceil($keep_y2 / $row_height))}]
+set keep_row1 [expr {int(floor($keep_y1 / $row_height)) - 1}]
+set keep_row2 [expr {int(ceil($keep_y2 / $row_height)) + 1}]
 make_rows 1 $south_rows 0 $die_width
 set first_row [expr {int(ceil(($slice_y + $slice_height + $edge_clear_north) / $row_height))}]
 make_rows $first_row $keep_row1 0 $die_width

@@ -1,5 +1,5 @@
 # Power grid of the top: rails and M5/M6 straps for the strips' cells, M7 straps over the
-# slices' M6 supply pins, and the M8/M9 mesh under the bumps
+# slices' M6 supply pins, and the M8/M9 mesh under the bumps (upper_mesh.tcl)
 source [file dirname [info script]]/setup.tcl
 read_db $::env(BUILD)/1_floorplan.odb
 
@@ -14,48 +14,36 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Mesh: each rail every 50 um on M8 and M9, the two rails 25 um apart, and the pattern
-# centred on the die with at least 5 um to its edges. M9 straps are 16 um wide, as wide as
-# a bump's pad, since M9 is thin and a narrow strap would spread a bump's current poorly.
-# M8 straps take the layer's widest, 2 um.
-proc mesh_offset {extent width} {
-    set straps [expr {int(floor(($extent - 10.0 - $width) / 25.0)) + 1}]
-    expr {($extent - ($straps - 1) * 25.0 - $width) / 2.0}
-}
-set m9_width 16.0
-set m8_width 2.0
-set m9_offset [mesh_offset $die_width $m9_width]
-set m8_offset [mesh_offset $die_height $m8_width]
-
 define_pdn_grid -name top -starts_with POWER
 
 # cell rows of both strips
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# The strips' cells draw little, so M5 straps stand 10.8 um apart for each rail (twice the
-# kit's pitch), interleaved at 5.4 um to spread their via landings on M4 over the buses' tracks.
-add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 10.8 -spacing [expr {5.4 - 0.12}] -offset 2.7
+# M5 straps of the strips stand 2.7 um apart for each rail, the two rails interleaved at
+# 1.35 um. The crossings' repeaters gather at the fences' edges (place.tcl) in bands of up
+# to 9 W/mm2, 60 mW in 6.5 um across the die above the columns; there the drop lies in the
+# rails, their via stacks and M5 between the M6 straps, and a static estimate on the
+# routed top of record top_route_third fell from 25 to 13 mV in those bands with four times
+# the straps of before. The strip uses a fifth of M5's tracks, and the via stacks land on
+# the rails' M4 tracks, which the straps' ends already break.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 2.7 -spacing [expr {1.35 - 0.12}] -offset 2.7
 
 # M6 straps pair up 1.2 and 3.6 um above each 10.8 um step, so that one pair lies in the
 # 5 um row strip under the slices.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 10.8 -spacing [expr {2.4 - 0.288}] -offset 1.2
 
-# M7 straps of the widest width, 5.4 um apart for each rail: 10% of the metal for each rail,
-# which carries a slice's current from the M8 straps over 25 um to its M6 pins.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.4 -spacing [expr {2.7 - 0.544}] -offset 1.35
+# M7 straps 0.288 um wide, 5.4 um apart for each rail, which carry each slice's current
+# from the M8 rows to its M6 pins. At this width the kit's wide power via joins M6 to M7
+# with cuts as wide as the strap, which its rule V6.M7.AUX.2 asks for; the arrays of small
+# cuts under the 0.544 um straps before broke it at every cut. The cuts stand 80 nm apart
+# (the rule's own pitch leaves 34 nm, under the deck's 45).
+add_pdn_stripe -grid top -layer M7 -width 0.288 -pitch 5.4 -spacing [expr {2.7 - 0.288}] -offset 1.35
 
-add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch 50 -spacing [expr {25 - $m8_width}] -offset $m8_offset
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch 50 -spacing [expr {25 - $m9_width}] -offset $m9_offset
-
-# Above M6 the default via arrays break the kit's cut spacing, so the cuts get a pitch:
-# 80 nm for V6 and V7 (32 nm cuts), 120 nm for V8 (40 nm cuts).
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.12 0.12}
 
 # Slices: their M6 supply pins meet the M7 straps. The halo stops the strip's straps 1 um
 # above each slice and 0.5 um below it. Straps that ran up to the slice edges lay beside
@@ -65,6 +53,29 @@ define_pdn_grid -name slices -macro -cells mae_slice -grid_over_boundary -halo {
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
+
+# Where an M7 strap only grazes the end of a slice's M6 pin, the grid generator joins
+# them by small cuts narrower than the strap, which rule V6.M7.AUX.2 marks; the other
+# straps over the pin join it, so these cuts go.
+set grazing 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia]} continue
+            set via [$sbox getBlockVia]
+            if {$via eq "NULL" || [$via getBottomLayer] eq "NULL"} continue
+            if {[[$via getBottomLayer] getName] ne "M6"} continue
+            set rule [$via getViaGenerateRule]
+            if {$rule ne "NULL" && [$rule getName] eq "M7_M6widePWR1p152"} continue
+            odb::dbSBox_destroy $sbox
+            incr grazing
+        }
+    }
+}
+puts "power: $grazing narrow M6-M7 cuts taken off"
+
+# M8 and M9 above the strip and the slices, drawn here (upper_mesh.tcl)
+source [file dirname [info script]]/upper_mesh.tcl
 
 # The bumps feed the mesh (bump_sources.tcl lists the points), so the supplies take no
 # pins where straps meet the die's edges.
