@@ -94,6 +94,19 @@ $(SLICE_BUILD)/6_final_shift.summary: $(SLICE_BUILD)/6_final.odb flow/mae_slice/
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) SDC=$(SLICE_SDC_SHIFT) START=$< SPEF=$(SLICE_BUILD)/6_final.spef STAGE=6_final_shift \
 		$(call pnr,flow/mae_slice/timing.tcl,$(SLICE_BUILD)/6_final_shift.log)
 
+# Pin ECO on the final database: a tie cell of its own for each constant output, and a
+# buffer beside each output pin that was driven from far inside. The GDS and timing views
+# still come from 6_final until this stage is taken into them.
+$(SLICE_BUILD)/6_2_pins.odb: $(SLICE_BUILD)/6_final.odb flow/mae_slice/pins_eco.tcl flow/mae_slice/report.tcl
+	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_BUILD)/6_final.spef ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
+		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/pins_eco.tcl,$(SLICE_BUILD)/6_2_pins.log)
+
+# its slow timing view, to compare the outputs with the final database's
+$(SLICE_BUILD)/views_pins/mae_slice_SS.lib: $(SLICE_BUILD)/6_2_pins.odb flow/mae_slice/views.tcl
+	$(SLICE_ENV) PORT_DRIVERS=0 START=$< SPEF=$(SLICE_BUILD)/6_2_pins.spef VIEWS=$(SLICE_BUILD)/views_pins \
+		VIEW_CORNER=SS LIBS="$(SLICE_LIBS) $(SLICE_MACRO_LIB)" \
+		$(call pnr,flow/mae_slice/views.tcl,$(SLICE_BUILD)/views_pins_SS.log)
+
 # GDS from the final DEF and the cells' layouts; the kit has no layout for its SRAMs.
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/gds.py
 	$(PIN) klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(SLICE_LEFS)" \
@@ -126,7 +139,8 @@ runs/mae_slice_placed.png: $(SLICE_BUILD)/2_place.odb flow/common/picture.tcl
 	convert $(SLICE_BUILD)/2_place.png -resize 900x900 -colors 64 $@
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-fill slice-eco slice-final \
-	slice-gds slice-shift slice-views slice-all slice-picture
+	slice-gds slice-shift slice-views slice-all slice-picture \
+	slice-pins slice-pins-views
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-place: $(SLICE_BUILD)/2_place.odb
@@ -139,6 +153,8 @@ slice-final: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds
 slice-shift: $(SLICE_BUILD)/6_final_shift.summary
 slice-views: $(foreach corner,SS TT FF,$(SLICE_VIEWS)/mae_slice_$(corner).lib) $(SLICE_VIEWS)/mae_slice.lef
+slice-pins: $(SLICE_BUILD)/6_2_pins.odb
+slice-pins-views: $(SLICE_BUILD)/views_pins/mae_slice_SS.lib
 
 # every stage from a clean build, with the GDS and the placed picture
 slice-all:
