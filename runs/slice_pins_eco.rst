@@ -1,0 +1,165 @@
+Slice: pin ECO on the final database
+====================================
+
+The top's sign-off (record top_signoff_fourth) failed on two things that the
+slice causes. Placement had moved each output's port buffer next to its
+launching register, up to 180 um from the pin, so the slice's timing view gave
+the top that wire as pin capacitance (up to 45.6 fF) and a slew of up to
+609.5 ps at SS, against the top's 320 ps. And the constant outputs
+(``cph_req_epoch``, bits 23 and 24 of ``mc_trreq_addr`` and ``mc_twreq_addr``
+on one TIELO net, bit 25 of both on one TIEHI net) shorted the top's nets
+through those two tie nets.
+
+The new stage ``flow/mae_slice/pins_eco.tcl`` (``make slice-pins``, database
+``6_2_pins.odb``) works on the final database and does the following:
+
+- Each constant output gets a tie cell of its own, of the same master, at the
+  nearest row spot to its pin. The output whose name the tie net bears keeps
+  the net and the old tie cell, which moves to its pin.
+- Each output whose driver stands more than 20 um farther from the pin than the
+  nearest row spot on its way (within 10 um of detour) gets a buffer at that
+  spot, sized up from BUFx2 until the pin is under 80 ps at SS or the largest
+  size is reached. Beside an SRAM, the buffer stands twice as far in from the
+  edge as it stands aside from its pin.
+- The wire behind each pin buffer gets a BUFx4f repeater for each 100 um begun
+  beyond the first.
+- Three rounds of repair follow, each routed again incrementally and extracted.
+  Each round runs repair_design and setup repair in place to the final
+  database's worst slack, and runs hold repair only where hold falls below the
+  final database's worst. Only new, resized or moved cells are legalized, and
+  only their nets are routed again.
+
+The GDS and the views still come from ``6_final``.
+
+Run
+---
+
+The run used commit cd341a9, whose script differs from the one that ran only in
+two comments. It ran on a copy of the final slice (build g of d99d166, from
+``build/mae_slice``) in ``build/slice_pins``. The command was
+``make SLICE_BUILD=build/slice_pins CPUS=12-14 THREADS=3 -o build/slice_pins/6_final.odb slice-pins``.
+The ``-o`` is needed because the copied ``6_final.odb`` is older than
+``eco.tcl`` of the checkout, so make would otherwise build the slice again
+from synthesis. The stage took 3 min 49 s on three threads, with a peak of
+4.6 GB. The slow timing views were written with ``views.tcl`` from ``6_final``
+(``build/slice_pins/views``) and from ``6_2_pins`` (``make slice-pins-views``,
+``build/slice_pins/views_pins``). The output slews below were read from these
+views' tables, at the pin's own wire alone and with the constraints' 4 fF added.
+
+Lines from ``6_2_pins.log``::
+
+    pins: before: worst output slew 1033.5 ps at cph_req_epoch, 80 outputs over 320 ps; worst output setup slack 5.8 ps at xb_rsp_data[153]
+    pins: 7 constant outputs on 2 tie nets; 5 tie cells added, the others moved to their pins
+    pins: 778 outputs get a buffer beside their pin
+    pins: 121 repeaters on the long wires to the pin buffers
+    pins: round 1 routed: worst output slew 201.8 ps at mc_wreq_data[38], 0 outputs over 320 ps; worst output setup slack -94.1 ps at mc_twreq_data[151]
+    pins: round 2 routed: worst output slew 201.8 ps at mc_wreq_data[38], 0 outputs over 320 ps; worst output setup slack -19.1 ps at mc_twreq_data[136]
+    pins: round 3: 477 cells new, resized or moved; 834 nets routed again
+    pins: round 3 routed: worst output slew 294.3 ps at mc_twreq_data[135], 0 outputs over 320 ps; worst output setup slack -9.0 ps at xb_rsp_data[153]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - 6_final
+     - 6_2_pins
+   * - SS setup WNS, TNS (flow's report)
+     - +3.8 ps, 0.0 ns
+     - -9.0 ps, -0.0 ns (5 ends)
+   * - FF setup WNS
+     - +93.3 ps
+     - +85.6 ps
+   * - hold WNS at SS, FF
+     - 47.0 ps, 14.1 ps
+     - 47.0 ps, 19.4 ps
+   * - worst output slew, own wire (SS view)
+     - 532.1 ps, 42 outputs over 320 ps
+     - 202.9 ps, none over
+   * - worst output slew with 4 fF (SS view)
+     - 609.5 ps (``mc_wreq_data[127]``), 75 over
+     - 294.4 ps (``mc_twreq_data[135]``), none over
+   * - largest output pin capacitance (SS view)
+     - 45.6 fF
+     - 25.9 fF
+   * - constant outputs on a shared tie net
+     - 7 on 2 nets
+     - none
+   * - router violations after fill
+     - 0
+     - 0
+   * - cells (CORE), SLVT
+     - 159,752, 13.1%
+     - 161,064, 13.1%
+
+The 1,312 added cells are 778 pin buffers, 121 repeaters, 8 buffers from
+repair_design and 405 hold cells. The flow's count leaves out tie cells, so
+the 5 new tie cells come on top of these. Round 3's hold repair added 404
+of the hold cells, most of them as the tool's padding of ends that met hold
+narrowly. By group, the largest pin capacitance fell from 32.5 to 3.7 fF on
+``xb_rsp_*``, from 45.6 to 25.9 fF on ``mc_wreq_*``, from 30.7 to 17.4 fF on
+``mc_twreq_*`` and from 15.0 to 2.2 fF on ``cph_req_*``. It stayed at 22.3 fF
+on ``mc_trreq_*`` and 1.8 fF on ``scan_out``.
+
+The five failing ends at SS are ``xb_rsp_data[153]`` (-9.0 ps),
+``xb_rsp_data[159]`` (-7.9 ps), ``xb_rsp_data[176]``, ``mc_wreq_addr[5]`` and
+``xb_rsp_data[166]`` (-1.1 to -1.3 ps). Before this stage, ``xb_rsp_data[153]``
+had 5.8 ps. It is driven from a BUFx12f 97 um below the pin, and the pin buffer
+adds one stage that setup repair in place could not win back.
+
+Trials
+------
+
+Each trial ran the stage on the same copy, in ``build/slice_pins/exp_*``. None
+of them was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - buffer spot and long wires
+     - result
+   * - first row straight in from the pin, one round
+     - routed clean, but SS setup -21.5 ps. A pin over a data SRAM got its
+       buffer above the SRAM even where its driver stood east along the south
+       edge, and four outputs stayed over 320 ps.
+   * - nearest row spot, ``repair_design -max_wire_length 80``
+     - 2,740 buffers in 2,623 nets, which cut the old nets as well. 681
+       violations after 8 router iterations (stopped).
+   * - nearest row spot, repeaters every 100 um
+     - 579 violations at the SRAMs' corners along the south edge, and
+       extraction refused the shorts (RCX-0577).
+   * - nearest spot on the way, repeaters every 60 um
+     - 136 violations. A repeater on a 97 um wire cost
+       ``xb_rsp_data[153]`` 14 ps.
+   * - as above, 100 um, buffers as far in as aside
+     - 63 violations
+   * - twice as far in, one round
+     - 0 violations, but SS setup -83.1 ps after routing. The estimates had
+       given -9.3 ps, and the routed wires go round the crowded south band.
+   * - two rounds
+     - SS setup -19.1 ps, and hold at FF 5.2 ps on ``mc_trdat_data[92]``
+   * - three rounds (committed)
+     - the figures above
+
+Open items
+----------
+
+- SS setup is -9.0 ps on four response ends and one memory-link end, below
+  the final database's +3.8 ps. The stage cannot be adopted until these ends
+  meet the 12 ps margin of the ECO rounds.
+- Nothing here was checked by the sign-off command: no slack, electrical, LVS,
+  equivalence or drop run on ``6_2_pins``. The top was not built on its views.
+  The removal of the 12 LVS shorts is only shown by the slice's netlist, where
+  each constant output now has a net and tie cell of its own.
+- Pins over the data SRAMs whose driver stands straight north of the SRAM
+  (``mc_trreq_*`` over the westmost SRAM, part of ``mc_wreq_*``) got no buffer,
+  since the nearest spot on the way lies above the SRAM. They keep up to 22 to
+  26 fF of wire over the SRAM, under 210 ps with 4 fF.
+- The worst output slew, 294.4 ps with 4 fF on ``mc_twreq_data[135]``, comes
+  from a small driver with 8.8 fF. It is under the limit but with less than
+  10% to spare.
+- The router never stopped with DRT-1231 in these runs, and the stage has no
+  retry for it.
+- The legalizer moved 110 pin buffers and 27 repeaters over 12 rows (up to
+  14.7 um), because the rows beside the pins were full.
