@@ -95,7 +95,7 @@ $(SLICE_BUILD)/6_final_shift.summary: $(SLICE_BUILD)/6_final.odb flow/mae_slice/
 		$(call pnr,flow/mae_slice/timing.tcl,$(SLICE_BUILD)/6_final_shift.log)
 
 # Pin ECO on the final database: a tie cell of its own for each constant output, and a
-# buffer beside each output pin that was driven from far inside. The GDS and timing views
+# buffer beside each output pin whose slew at SS is over 240 ps. The GDS and timing views
 # still come from 6_final until this stage is taken into them.
 $(SLICE_BUILD)/6_2_pins.odb: $(SLICE_BUILD)/6_final.odb flow/mae_slice/pins_eco.tcl flow/mae_slice/report.tcl
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_BUILD)/6_final.spef ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \

@@ -14,11 +14,20 @@ set dbu [$block getDbUnitsPerMicron]
 # The top holds every pin to the kit's 320 ps of slew, and its timing view gives it each
 # output's slew with the slice's own wire behind the pin.
 set slew_limit 320
+
+# Only outputs over 240 ps at SS with the constraints' 4 fF get a pin buffer. At the top's
+# sign-off (record top_signoff_fourth) a failing slice pin read up to 54 ps more than the
+# slice's view gives with 4 fF, at xb_rsp_data[134] (341.9 against 287.8 ps), as if the
+# top hung 8.3 fF on it. By the view's tables, every output under 240 ps stays under 305 ps
+# with 8.3 fF; from 260 ps it reaches 312 ps. Buffering all 778 far-driven outputs had
+# cost 12.8 ps of setup at SS, at xb_rsp_data[153], which was never over.
+set buffer_slew 240
 proc output_slews {label} {
-    global slew_limit
+    global slew_limit buffer_slew
     set worst 0.0
     set where ""
     set over 0
+    set over_buffer 0
     set slack 1e30
     set late ""
     foreach port [get_ports -filter "direction == output" *] {
@@ -29,13 +38,14 @@ proc output_slews {label} {
         }
         set slew [get_property $port slew_max]
         if {$slew > $slew_limit} { incr over }
+        if {$slew > $buffer_slew} { incr over_buffer }
         if {$slew > $worst} {
             set worst $slew
             set where [get_full_name $port]
         }
     }
-    puts [format "pins: %s: worst output slew %.1f ps at %s, %d outputs over %d ps; worst output setup slack %.1f ps at %s" \
-        $label $worst $where $over $slew_limit $slack $late]
+    puts [format "pins: %s: worst output slew %.1f ps at %s, %d outputs over %d ps, %d over %d ps; worst output setup slack %.1f ps at %s" \
+        $label $worst $where $over $slew_limit $over_buffer $buffer_slew $slack $late]
 }
 output_slews before
 set setup_before [sta::worst_slack -max]
@@ -165,44 +175,23 @@ puts "pins: $constant constant outputs on [dict size $tie_nets] tie nets; $tie_c
 # Output buffers
 # Placement left each output's buffer beside its launching register, up to 250 um from the
 # pin, so the timing view gave the top that wire inside the slice and a slew of up to
-# 600 ps at the pin. An output whose driver stands more than 20 um farther from the pin than
-# the nearest row spot on its way gets a buffer at that spot.
+# 600 ps at the pin. An output over the buffer threshold whose driver stands more than
+# 20 um farther from the pin than the nearest row spot on its way gets a buffer at that spot.
 set reach 20
 set detour 10
 set buffer_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set width [master_width [lindex $buffer_sizes 0]]
-set buffers {}
 set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
-foreach term [$block getBTerms] {
-    if {[$term getIoType] ne "OUTPUT"} continue
-    set driver ""
-    foreach iterm [[$term getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
-    lassign [pin_centre $term] x y
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    set driver_x [expr {$driver_x / double($dbu)}]
-    set driver_y [expr {$driver_y / double($dbu)}]
-    set spot [row_spot $x $y $width $driver_x $driver_y $detour]
-    if {$spot eq ""} continue
-    lassign $spot left bottom
-    set far [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set near [expr {abs($left + $width / 2.0 - $x) + abs($bottom + $row_height / 2.0 - $y)}]
-    if {$far - $near <= $reach} continue
-    # A buffer beside an SRAM over which its pin lies stands twice as far in from the edge
-    # as it stands aside from the pin, so that the wires of neighbouring pins cross the SRAM
-    # at heights of their own. Placed level with their pins they crowded the die's edge at
-    # the SRAM's corner, where the router left 136 violations; as far in as aside, 63.
-    set aside [expr {abs($left + $width / 2.0 - $x)}]
-    set inward [expr {$y < $middle ? 1 : -1}]
-    set port [$term getName]
-    set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 0] -load_pins [get_ports $port] \
-        -location [list [expr {$left + $width / 2.0}] [expr {$bottom + $row_height / 2.0 + $inward * 2 * $aside}]] \
-        -buffer_name pin_buffer -net_name pin_net]
-    lappend buffers [list $port [get_full_name $buffer]]
-}
-puts "pins: [llength $buffers] outputs get a buffer beside their pin"
+
+# Each buffer is sized for what it drives: its own wire to the pin and the constraints'
+# load for the top. It is the smallest that keeps the pin under 80 ps at SS, a quarter of
+# the top's limit, which leaves the rest to the top's own wire beyond the pin.
+set pin_slew 80
+
+# The wire from the old driver to the new buffer is as long as the old one to the pin, and
+# its delay grows with the square of its length. It gets repeaters evenly spaced, one for
+# each span begun beyond the first, so that the output paths keep their slack.
+set span 100
 
 # New and moved cells take legal sites; every other cell is locked where it stands.
 proc legalize {cells_before} {
@@ -220,71 +209,117 @@ proc legalize {cells_before} {
         $inst setPlacementStatus PLACED
     }
 }
-legalize $cells_before
 
-# Each buffer is sized for what it drives: its own wire to the pin and the constraints'
-# load for the top. It is the smallest that keeps the pin under 80 ps at SS, a quarter of
-# the top's limit, which leaves the rest to the top's own wire beyond the pin.
-set pin_slew 80
-set resized 0
-foreach item $buffers {
-    lassign $item port buffer
-    foreach size [lrange $buffer_sizes 1 end] {
-        if {[get_property [get_ports $port] slew_max] <= $pin_slew} break
-        replace_cell [get_cells $buffer] $size
-        incr resized
+# This runs before the first repair and again after each routed round, since the router
+# can move the wires of outputs without a buffer: in the first trial of this threshold,
+# mc_twreq_data[36] went from 68 to 146 um of wire and from 161 to 418 ps.
+proc buffer_slow_outputs {label} {
+    global block dbu row_height buffer_slew reach detour buffer_sizes width middle pin_slew span cells_before
+    set slow_outputs {}
+    foreach port [get_ports -filter "direction == output" *] {
+        if {[get_property $port slew_max] > $buffer_slew} {
+            lappend slow_outputs [get_full_name $port]
+        }
     }
+    set buffers {}
+    foreach term [$block getBTerms] {
+        if {[$term getIoType] ne "OUTPUT" || [$term getName] ni $slow_outputs} continue
+        set driver ""
+        foreach iterm [[$term getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [pin_centre $term] x y
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set driver_x [expr {$driver_x / double($dbu)}]
+        set driver_y [expr {$driver_y / double($dbu)}]
+        set spot [row_spot $x $y $width $driver_x $driver_y $detour]
+        if {$spot eq ""} continue
+        lassign $spot left bottom
+        set far [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        set near [expr {abs($left + $width / 2.0 - $x) + abs($bottom + $row_height / 2.0 - $y)}]
+        if {$far - $near <= $reach} continue
+        # A buffer beside an SRAM over which its pin lies stands twice as far in from the edge
+        # as it stands aside from the pin, so that the wires of neighbouring pins cross the SRAM
+        # at heights of their own. Placed level with their pins they crowded the die's edge at
+        # the SRAM's corner, where the router left 136 violations; as far in as aside, 63.
+        set aside [expr {abs($left + $width / 2.0 - $x)}]
+        set inward [expr {$y < $middle ? 1 : -1}]
+        set port [$term getName]
+        set buffer [insert_buffer -buffer_cell [lindex $buffer_sizes 0] -load_pins [get_ports $port] \
+            -location [list [expr {$left + $width / 2.0}] [expr {$bottom + $row_height / 2.0 + $inward * 2 * $aside}]] \
+            -buffer_name pin_buffer -net_name pin_net]
+        lappend buffers [list $port [get_full_name $buffer]]
+    }
+    legalize $cells_before
+
+    set resized 0
+    foreach item $buffers {
+        lassign $item port buffer
+        foreach size [lrange $buffer_sizes 1 end] {
+            if {[get_property [get_ports $port] slew_max] <= $pin_slew} break
+            replace_cell [get_cells $buffer] $size
+            incr resized
+        }
+    }
+
+    # long wires
+    set repeaters 0
+    foreach item $buffers {
+        lassign $item port buffer
+        set load [[$block findInst $buffer] findITerm A]
+        set driver ""
+        foreach iterm [[$load getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        lassign [$load getAvgXY] ok load_x load_y
+        set length [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]
+        set count [expr {int(ceil($length / $span)) - 1}]
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set x [expr {($driver_x + ($load_x - $driver_x) * $step / ($count + 1.0)) / $dbu}]
+            set y [expr {($driver_y + ($load_y - $driver_y) * $step / ($count + 1.0)) / $dbu}]
+            set pin [format %s/%s [[$load getInst] getName] [[$load getMTerm] getName]]
+            set repeater [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+                -buffer_name pin_repeater -net_name pin_net]
+            set load [[$block findInst [get_full_name $repeater]] findITerm A]
+            incr repeaters
+        }
+    }
+    legalize $cells_before
+    puts "pins: $label: [llength $slow_outputs] outputs over $buffer_slew ps, [llength $buffers] get a buffer beside their pin\
+        ($resized steps up in size), $repeaters repeaters on the long wires behind them"
 }
-puts "pins: $resized steps up in size for the pin buffers"
+buffer_slow_outputs "first buffers"
 output_slews "buffers placed"
-
-# Long wires
-# The wire from the old driver to the new buffer is as long as the old one to the pin, and
-# its delay grows with the square of its length. It gets repeaters evenly spaced, one for
-# each span begun beyond the first, so that the output paths keep their slack.
-set span 100
-set repeaters 0
-foreach item $buffers {
-    lassign $item port buffer
-    set load [[$block findInst $buffer] findITerm A]
-    set driver ""
-    foreach iterm [[$load getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    lassign [$load getAvgXY] ok load_x load_y
-    set length [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]
-    set count [expr {int(ceil($length / $span)) - 1}]
-    for {set step $count} {$step >= 1} {incr step -1} {
-        set x [expr {($driver_x + ($load_x - $driver_x) * $step / ($count + 1.0)) / $dbu}]
-        set y [expr {($driver_y + ($load_y - $driver_y) * $step / ($count + 1.0)) / $dbu}]
-        set pin [format %s/%s [[$load getInst] getName] [[$load getMTerm] getName]]
-        set repeater [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
-            -buffer_name pin_repeater -net_name pin_net]
-        set load [[$block findInst [get_full_name $repeater]] findITerm A]
-        incr repeaters
-    }
-}
-legalize $cells_before
-puts "pins: $repeaters repeaters on the long wires to the pin buffers"
-output_slews "repeaters placed"
 
 # repair
 # The long wires now end at a buffer input, where the cells' slew limit holds, and each
-# output path has one cell more. Setup and hold are repaired back to what the final
-# database had, or to the margins of its ECO rounds where it had more, so that the
-# repairs reach only the paths that this stage changed. Each round after the first repairs
-# on the parasitics that the round before extracted: the first round's estimates gave
-# -9.3 ps on the output paths, and its routed wires, which go round the crowded band along
-# the south edge, -94.1 ps; after a second round, setup was -19.1 ps and one input path
-# held only 5.2 ps at FF.
-set setup_margin [expr {min(12.0, $setup_before)}]
+# output path has one cell more. Hold is repaired back to what the final database had, or
+# to the margin of its ECO rounds where it had more. Each round after the first repairs on
+# the parasitics that the round before extracted: with buffers at all 778 far-driven
+# outputs, the first round's estimates gave -9.3 ps on the output paths, and its routed
+# wires, which go round the crowded band along the south edge, -94.1 ps.
+#
+# Setup is repaired to the ECO rounds' 12 ps. This session reads the final database at
+# 1.5 ps (cph_rsp_pad[38]), not the 3.8 ps that its own stage reported, because the port
+# budgets' reference register is chosen when the constraints are read. A margin of the
+# worst slack let repair spend the buffered output paths down to that figure:
+# mc_wreq_data[127] went from 9.2 to 1.8 ps.
+set setup_margin 12.0
 set hold_margin [expr {min(21.0, $hold_before)}]
 set_extraction_rules_file $::env(RCX_RULES)
+proc route_violations {} {
+    set report [open $::env(BUILD)/6_2_pins.drc.rpt]
+    set count [regexp -all {violation type} [read $report]]
+    close $report
+    return $count
+}
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
     if {$round > 1} {
         open_round
+        buffer_slow_outputs "round $round"
     }
     unset_case_analysis [get_ports scan_en]
     repair_design
@@ -333,6 +368,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_route -end_incremental -congestion_report_file $::env(BUILD)/6_2_pins.congestion.rpt
     detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
         -output_drc $::env(BUILD)/6_2_pins.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+
+    # The router can give up with violations left and say that a further call may close
+    # them from its wires. With buffers only on the slow outputs, the first round left 30 at
+    # the corners of the easternmost data SRAM, where the pin wires of mc_wreq_* crowd.
+    for {set call 1} {$call <= 2 && [route_violations] > 0} {incr call} {
+        puts "pins: round $round: [route_violations] router violations left, routing again"
+        detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
+            -output_drc $::env(BUILD)/6_2_pins.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+    }
     layout_open_rings
 
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
