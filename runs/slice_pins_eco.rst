@@ -163,3 +163,151 @@ Open items
   retry for it.
 - The legalizer moved 110 pin buffers and 27 repeaters over 12 rows (up to
   14.7 um), because the rows beside the pins were full.
+
+Second run: buffers only on the slow outputs
+--------------------------------------------
+
+Buffering every far-driven output spent setup on pins that never needed it, as
+at ``xb_rsp_data[153]``, which was at 140 ps with 4 fF. The stage of commit
+4becb4e buffers only the outputs whose slew at SS with the constraints' 4 fF
+is over 240 ps, and still gives every constant output its own tie cell. The
+threshold comes from the top's sign-off of record top_signoff_fourth. There,
+each failing slice pin read between 23 ps less and 54 ps more than the
+slice's view with 4 fF. The most was at ``xb_rsp_data[134]`` (341.9 against
+287.8 ps), as if the top hung 8.3 fF on it. By the view's tables, every output
+under 240 ps stays under 305 ps with 8.3 fF, while a 260 ps threshold would
+allow 312 ps.
+
+Three further changes came out of the trials below:
+
+- After each routed round, any output that is now over 240 ps gets its buffer
+  in the next round. The router moves the wires of outputs without a buffer.
+- Where the router stops with violations left, it is called again, up to
+  twice.
+- Setup is repaired to the ECO rounds' 12 ps, not to the worst slack that the
+  stage reads at its start (see below).
+
+The run used commit 4becb4e, whose script differs from the one that ran only
+in one comment. It ran on a copy of the final slice (``6_final.odb`` and
+``6_final.spef`` of ``build/slice_pins``, copied with ``cp -p``) in
+``build/slice_pins2``, with
+``make SLICE_BUILD=build/slice_pins2 CPUS=12-14 THREADS=3 -o build/slice_pins2/6_final.odb slice-pins``
+and then ``slice-pins-views``. The stage took 8 min 34 s on three threads, with
+a peak of 4.8 GB. The output slews were read from the slow views as before.
+
+Lines from ``6_2_pins.log``::
+
+    pins: before: worst output slew 1033.5 ps at cph_req_epoch, 80 outputs over 320 ps, 163 over 240 ps; worst output setup slack 5.8 ps at xb_rsp_data[153]
+    pins: before: setup WNS 1.5 ps, hold WNS 16.0 ps
+    pins: first buffers: 158 outputs over 240 ps, 158 get a buffer beside their pin (187 steps up in size), 91 repeaters on the long wires behind them
+    pins: round 1 routed: worst output slew 377.9 ps at mc_twreq_data[23], 2 outputs over 320 ps, 6 over 240 ps; worst output setup slack -13.2 ps at mc_wreq_data[123]
+    pins: round 2: 6 outputs over 240 ps, 6 get a buffer beside their pin (15 steps up in size), 1 repeaters on the long wires behind them
+    pins: round 2 routed: worst output slew 295.4 ps at mc_twreq_data[18], 0 outputs over 320 ps, 1 over 240 ps; worst output setup slack 7.5 ps at mc_twreq_data[172]
+    pins: round 3: 1 outputs over 240 ps, 1 get a buffer beside their pin (3 steps up in size), 0 repeaters on the long wires behind them
+    pins: round 3 routed: worst output slew 239.5 ps at mc_twreq_data[55], 0 outputs over 320 ps, 0 over 240 ps; worst output setup slack 7.3 ps at mc_twreq_data[172]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - 6_final
+     - cd341a9
+     - 4becb4e
+   * - SS setup WNS, TNS (flow's report)
+     - +3.8 ps, 0.0 ns
+     - -9.0 ps, -0.0 ns
+     - +4.2 ps, 0.0 ns
+   * - SS setup WNS, read afresh from the database
+     - +1.5 ps
+     - not measured
+     - +4.2 ps
+   * - FF setup WNS
+     - +93.3 ps
+     - +85.6 ps
+     - +99.2 ps
+   * - hold WNS at SS, FF
+     - 47.0 ps, 14.1 ps
+     - 47.0 ps, 19.4 ps
+     - 45.4 ps, 16.1 ps
+   * - worst output slew, own wire (SS view)
+     - 532.1 ps, 42 over 320 ps, 105 over 240 ps
+     - 202.9 ps, none over 240 ps
+     - 197.7 ps, none over 240 ps
+   * - worst output slew with 4 fF (SS view)
+     - 609.5 ps, 75 over 320 ps, 159 over 240 ps
+     - 294.4 ps, none over 320 ps, 9 over 240 ps
+     - 240.4 ps (``mc_twreq_data[55]``), none over 320 ps, 1 over 240 ps
+   * - worst output slew with 8.3 fF (SS view)
+     - 693.7 ps, 129 over 320 ps
+     - 393.3 ps, 14 over 320 ps
+     - 304.7 ps, none over 320 ps
+   * - largest output pin capacitance (SS view)
+     - 45.6 fF
+     - 25.9 fF
+     - 31.6 fF
+   * - router violations after fill
+     - 0
+     - 0
+     - 0
+   * - cells (CORE), SLVT
+     - 159,752, 13.1%
+     - 161,064, 13.1%
+     - 160,010, 13.2%
+
+The 258 added cells are 165 pin buffers, 92 repeaters and one cell from
+repair. Hold repair did not run, since hold at FF stayed at the final
+database's 16.0 ps as read here. The 5 tie cells come on top, as before. The
+one output at 240.4 ps in the view is read at 239.5 ps by the stage.
+
+The two rows of SS setup differ because the port budgets are set against a
+reference register chosen when the constraints are read. The ECO stage that
+made ``6_final`` read them on the filled database and reported +3.8 ps. A new
+session on ``6_final`` chooses another register and reads +1.5 ps at
+``cph_rsp_pad[38]``, an input path that the pin stage does not touch. The
+earlier stage repaired setup to that worst slack, so it let the buffered
+output paths fall to it. Repaired to 12 ps, this run also took the cipher
+input paths above 7 ps, and its worst end is ``u_keys.read_h_inverted[427]``,
+the end of the +3.8 ps path of ``6_final``. The worst output end is
+``mc_twreq_data[172]`` at 7.3 ps (61.9 ps before). Its pin buffer is a BUFx2
+at the end of a 32.7 fF wire from a BUFx2 output driver, with 220 ps of slew
+at the buffer's input. The rounds' repair did not resize that driver.
+
+Trials
+~~~~~~
+
+Each trial ran on the same copy in ``build/slice_pins2``. Only the last was
+committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - stage
+     - result
+   * - 240 ps threshold, otherwise as cd341a9
+     - The router stopped with 30 violations in round 1 (DRT-9910) at both
+       lower corners of the easternmost data SRAM, where 115 pin wires of
+       ``mc_wreq_*`` cross. Extraction refused the shorts (RCX-0577).
+   * - router called again
+     - Round 1 routed clean after one more call. SS setup +1.8 ps at
+       ``mc_wreq_data[127]`` (9.2 ps before), because the setup margin was the
+       1.5 ps read at the start. Two outputs without a buffer went over 320 ps
+       (``mc_twreq_data[36]`` 160.8 to 417.5 ps, its wire 68 to 146 um long)
+       and six over 240 ps. Their drivers stand beside the same SRAM corner.
+   * - late buffers and a 12 ps setup margin (committed)
+     - the figures above
+
+Open items
+~~~~~~~~~~
+
+- The output paths keep less than the 12 ps margin in places
+  (``mc_twreq_data[172]`` at 7.3 ps). The stage cannot resize the drivers of
+  its long wires beyond what the repair rounds do.
+- The last round can still move the wire of an output without a buffer, and
+  no round follows to buffer it. Here the last round moved none over 240 ps.
+- The router needed a second call in one trial and none in the committed run.
+  The crowd of pin wires at the corners of the easternmost data SRAM remains.
+- As before, nothing was checked by the sign-off command, and the top was not
+  built on these views. The threshold rests on one top's sign-off run and its
+  wires.
