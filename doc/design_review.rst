@@ -143,8 +143,12 @@ section Runs, and synthesis results those of the run records named.
        slice's SRAMs alone draw 0.8 W/mm2.
      - serious
      - Each bump feeds the mesh at points spread under its 16 um pad, with
-       straps at least as wide as the pad.
-     - The top's sign-off drop check with those feed points: not run yet.
+       straps at least as wide as the pad (since commit 48caf46 a group of six
+       1.96 um M9 straps, 16.96 um across, as the kit's 2 um width limit asks).
+     - The sign-off command's drop check at those feed points: 3.73% on VDD and
+       4.53% on VSS on the first grid (record top_signoff_fourth), 2.29% and
+       2.52% on the grid of commit 48caf46 (record top_grid_fifth), against
+       2%. Not met; the worst points are now the slices' pins.
    * - R12
      - Configuration overtaking its slot's requests
      - A read of key slot 3 is followed by a packet that rewrites ``H`` of

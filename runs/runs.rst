@@ -309,3 +309,33 @@ record beside this table.
      - 3,092 tracks, 0 edges short
      - -
      - 987.6 x 611.3 um die
+   * - top_grid_fifth
+     - 48caf46 (run Q: its grid below M8 as before)
+     - tupiza_mae
+     - detailed route, stopped
+     - -500.2 (global route)
+     - -5,940
+     - +5.3
+     - 1,399 tracks, 0 edges short
+     - -
+     - 987.6 x 611.3 um die
+   * - top_grid_fifth
+     - 48caf46 (run R)
+     - tupiza_mae
+     - final stage and GDS
+     - -700.9 (global route -554.5); sign-off -682.5
+     - -6,761
+     - -9.8 (SS), -16.9 (FF)
+     - 3,040 tracks, 0 edges short
+     - 0
+     - 987.6 x 611.3 um die, 201,999 cells
+   * - slice_pins_eco
+     - cd341a9
+     - mae_slice
+     - pin ECO stage on the final slice
+     - -9.0 (from +3.8)
+     - -0.0
+     - 19.4 (FF)
+     - -
+     - 0
+     - 778 pin buffers, 5 tie cells added
