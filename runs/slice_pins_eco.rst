@@ -311,3 +311,63 @@ Open items
 - As before, nothing was checked by the sign-off command, and the top was not
   built on these views. The threshold rests on one top's sign-off run and its
   wires.
+
+The staged slice at sign-off, and a top on it
+---------------------------------------------
+
+The database of the second run (``build/slice_pins2/6_2_pins.*``) was copied
+as a slice build of its own (``build/slice_S``, its ``6_final.*``), streamed
+and given its three timing views by the slice's own targets
+(``make -o build/slice_S/6_final.odb slice-gds slice-views
+SLICE_BUILD=build/slice_S``), and the sign-off command's slack and electrical
+checks ran on it from a checkout of commit b31b84a whose ``build/mae_slice``
+is that folder (``build/signoff/mae_slice.S.slack``)::
+
+    PASS  electrical   13 of 13 items passed, 1416 s
+    PASS  slack        36 of 36 items passed, 1420 s
+    figures: period_ns=0.74 setup_slack_ns=0.005007 hold_slack_ns=0.018774
+
+The signed-off slice reads +0.3 ps of setup and 18.8 ps of hold there, so the
+stage costs the slice nothing at sign-off's reading. Its other checks (DRC,
+LVS, the constraint audit, the bench on its netlist) were not run on it.
+
+The top was then built on that slice (run S: the flow of commit 48caf46 with
+``TOP_SLICE_VIEWS``, ``TOP_SLICE_DB`` and ``TOP_SLICE_GDS`` naming
+``build/slice_S``, three threads, ``build/topx/S``). By the flow it ends at
+-696.4 ps at SS (TNS -7,030 ns) with hold met at both corners (+6.2 ps SS,
++0.8 ps FF), against run R's -700.9 ps and -9.8/-16.9 ps of hold on the
+signed-off slice. The sign-off command's slack and electrical checks on it
+(``build/signoff/tupiza_mae.S.slack``), against run R's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run R (signed-off slice)
+     - run S (staged slice)
+   * - slew at SS
+     - 875 pins over 320 ps, worst 597 ps at a slice's mc_wreq_data[127]
+     - 39 pins over, worst 368 ps at the scan enable pins of port 3's
+       response entries; no slice pin
+   * - slew at TT and FF
+     - 625 and 553 pins over
+     - pass
+   * - setup at SS
+     - -682.5 ps
+     - -672.7 ps
+   * - output budgets at SS
+     - -167.7 ps at u_slice1/mc_wreq_data[127], 415 ends
+     - -214.4 ps at l2_0_req_ready from the reset synchronizer's copy, 71
+       ends; no memory-link output is the worst
+   * - hold
+     - -15.3 ps at FF on L2 inputs (552 ends)
+     - -15.8 ps at FF from mc_5_trdat_data into slice 5 (2,121 ends)
+   * - recovery at SS
+     - -309.9 ps
+     - -118.3 ps
+
+So the stage removes the top's slew misses at the slices' pins and the late
+memory-link outputs. The other figures differ by the top's own run-to-run
+spread (run S ran at three threads) and by the slices' views, which ask more
+hold at slice 5's memory inputs. LVS of run S, which would show whether the 12
+shorts through the shared tie nets are gone, is below if it ran.
