@@ -369,5 +369,15 @@ signed-off slice. The sign-off command's slack and electrical checks on it
 So the stage removes the top's slew misses at the slices' pins and the late
 memory-link outputs. The other figures differ by the top's own run-to-run
 spread (run S ran at three threads) and by the slices' views, which ask more
-hold at slice 5's memory inputs. LVS of run S, which would show whether the 12
-shorts through the shared tie nets are gone, is below if it ran.
+hold at slice 5's memory inputs.
+
+LVS of run S (``build/signoff/tupiza_mae.S.lvs``)::
+
+    FAIL  lvs          7 of 8 items passed, 1410 s
+            fail pending/shorts: nothing fails under the pending row tupiza_mae:lvs:shorts: remove the row
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: mae_slice
+
+The 12 shorts through the shared tie nets are gone, and every other LVS item
+passes; the run fails only on the pending row that lists them for the
+signed-off slice, which goes once the stage is adopted.
