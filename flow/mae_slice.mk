@@ -76,36 +76,30 @@ $(SLICE_BUILD)/6_1_fill.odb: $(SLICE_BUILD)/5_route.odb flow/mae_slice/fill.tcl 
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< RCX_RULES=$(RCX_RULES) \
 		$(call pnr,flow/mae_slice/fill.tcl,$(SLICE_BUILD)/6_1_fill.log)
 
-# The ECO rounds on the filled database give the final database, DEF, netlist, parasitics
-# and, from these, the GDS and timing views. It times the layout by the parasitics that
-# SLICE_ECO_SPEF names, by default those extracted after fill.
+# The ECO rounds on the filled database give the repaired database, DEF, netlist and
+# parasitics. It times the layout by the parasitics that SLICE_ECO_SPEF names, by default
+# those extracted after fill.
 SLICE_ECO_SPEF ?= $(SLICE_BUILD)/6_1_fill.spef
 
 SLICE_ECO_ROUNDS ?= 2
 
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_1_fill.odb flow/mae_slice/eco.tcl flow/mae_slice/report.tcl
+$(SLICE_BUILD)/6_2_eco.odb: $(SLICE_BUILD)/6_1_fill.odb flow/mae_slice/eco.tcl flow/mae_slice/report.tcl
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_ECO_SPEF) ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
 		ECO_ROUNDS=$(SLICE_ECO_ROUNDS) \
-		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/eco.tcl,$(SLICE_BUILD)/6_final.log)
+		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/eco.tcl,$(SLICE_BUILD)/6_2_eco.log)
+
+# The pin stage on the repaired database gives the final database, DEF, netlist and
+# parasitics, and from these the GDS and timing views: a tie cell of its own for each
+# constant output, and a buffer beside each output pin whose slew at SS is over 240 ps.
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_2_eco.odb flow/mae_slice/pins_eco.tcl flow/mae_slice/report.tcl
+	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_BUILD)/6_2_eco.spef ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
+		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/pins_eco.tcl,$(SLICE_BUILD)/6_final.log)
 
 # The final slice timed in scan shift too, as sign-off times every mode.
 $(SLICE_BUILD)/6_final_shift.summary: $(SLICE_BUILD)/6_final.odb flow/mae_slice/timing.tcl flow/mae_slice/report.tcl \
 		$(SLICE_SDC_SHIFT)
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) SDC=$(SLICE_SDC_SHIFT) START=$< SPEF=$(SLICE_BUILD)/6_final.spef STAGE=6_final_shift \
 		$(call pnr,flow/mae_slice/timing.tcl,$(SLICE_BUILD)/6_final_shift.log)
-
-# Pin ECO on the final database: a tie cell of its own for each constant output, and a
-# buffer beside each output pin whose slew at SS is over 240 ps. The GDS and timing views
-# still come from 6_final until this stage is taken into them.
-$(SLICE_BUILD)/6_2_pins.odb: $(SLICE_BUILD)/6_final.odb flow/mae_slice/pins_eco.tcl flow/mae_slice/report.tcl
-	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_BUILD)/6_final.spef ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
-		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/pins_eco.tcl,$(SLICE_BUILD)/6_2_pins.log)
-
-# its slow timing view, to compare the outputs with the final database's
-$(SLICE_BUILD)/views_pins/mae_slice_SS.lib: $(SLICE_BUILD)/6_2_pins.odb flow/mae_slice/views.tcl
-	$(SLICE_ENV) PORT_DRIVERS=0 START=$< SPEF=$(SLICE_BUILD)/6_2_pins.spef VIEWS=$(SLICE_BUILD)/views_pins \
-		VIEW_CORNER=SS LIBS="$(SLICE_LIBS) $(SLICE_MACRO_LIB)" \
-		$(call pnr,flow/mae_slice/views.tcl,$(SLICE_BUILD)/views_pins_SS.log)
 
 # GDS from the final DEF and the cells' layouts; the kit has no layout for its SRAMs.
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb flow/common/gds.py
@@ -139,8 +133,7 @@ runs/mae_slice_placed.png: $(SLICE_BUILD)/2_place.odb flow/common/picture.tcl
 	convert $(SLICE_BUILD)/2_place.png -resize 900x900 -colors 64 $@
 
 .PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-fill slice-eco slice-final \
-	slice-gds slice-shift slice-views slice-all slice-picture \
-	slice-pins slice-pins-views
+	slice-gds slice-shift slice-views slice-all slice-picture
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-place: $(SLICE_BUILD)/2_place.odb
@@ -148,13 +141,11 @@ slice-cts: $(SLICE_BUILD)/3_cts.odb
 slice-groute: $(SLICE_BUILD)/4_groute.odb
 slice-route: $(SLICE_BUILD)/5_route.odb
 slice-fill: $(SLICE_BUILD)/6_1_fill.odb
-slice-eco: $(SLICE_BUILD)/6_final.odb
+slice-eco: $(SLICE_BUILD)/6_2_eco.odb
 slice-final: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds
 slice-shift: $(SLICE_BUILD)/6_final_shift.summary
 slice-views: $(foreach corner,SS TT FF,$(SLICE_VIEWS)/mae_slice_$(corner).lib) $(SLICE_VIEWS)/mae_slice.lef
-slice-pins: $(SLICE_BUILD)/6_2_pins.odb
-slice-pins-views: $(SLICE_BUILD)/views_pins/mae_slice_SS.lib
 
 # every stage from a clean build, with the GDS and the placed picture
 slice-all:

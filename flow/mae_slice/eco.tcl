@@ -30,9 +30,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$round > 1} {
         set_extraction_rules_file $::env(RCX_RULES)
         extract_parasitics
-        write_spef $::env(BUILD)/6_final_round.spef
+        write_spef $::env(BUILD)/6_2_eco_round.spef
         foreach corner $::env(CORNERS) {
-            read_spef -corner $corner $::env(BUILD)/6_final_round.spef
+            read_spef -corner $corner $::env(BUILD)/6_2_eco_round.spef
         }
     }
     puts "eco: round $round"
@@ -236,7 +236,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    check_placement -verbose -report_file_name $::env(BUILD)/6_final.check.rpt
+    check_placement -verbose -report_file_name $::env(BUILD)/6_2_eco.check.rpt
 
     # Nets whose pins changed, or whose cells are new, resized or moved, lose their wires.
     set changed [dict create]
@@ -271,29 +271,29 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     puts "eco: [dict size $changed] cells new, resized or moved; $touched nets routed again"
 
-    global_route -end_incremental -congestion_report_file $::env(BUILD)/6_final.congestion.rpt
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/6_2_eco.congestion.rpt
     detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-        -output_drc $::env(BUILD)/6_final.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+        -output_drc $::env(BUILD)/6_2_eco.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
 
     # Rings of wire on a few clock leaves, which the wiring check counts as faults, are opened.
     layout_open_rings
 
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
-    check_placement -verbose -report_file_name $::env(BUILD)/6_final.check.rpt
+    check_placement -verbose -report_file_name $::env(BUILD)/6_2_eco.check.rpt
     puts "eco: [layout_wiring_faults] wiring faults"
-    detailed_route -check_only -output_drc $::env(BUILD)/6_final.drc.rpt
+    detailed_route -check_only -output_drc $::env(BUILD)/6_2_eco.drc.rpt
 }
 
-write_db $::env(BUILD)/6_final.odb
-write_def $::env(BUILD)/6_final.def
-write_verilog $::env(BUILD)/6_final.v
+write_db $::env(BUILD)/6_2_eco.odb
+write_def $::env(BUILD)/6_2_eco.def
+write_verilog $::env(BUILD)/6_2_eco.v
 
 set_extraction_rules_file $::env(RCX_RULES)
 extract_parasitics
-write_spef $::env(BUILD)/6_final.spef
+write_spef $::env(BUILD)/6_2_eco.spef
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(BUILD)/6_final.spef
+    read_spef -corner $corner $::env(BUILD)/6_2_eco.spef
 }
-set stage 6_final
+set stage 6_2_eco
 source flow/mae_slice/report.tcl

@@ -1,4 +1,4 @@
-# Channel slice pin ECO on the final database: own tie cells and buffers at the outputs
+# Channel slice pin stage on the repaired database: own tie cells and buffers at the outputs
 set ::clock_tree_built 1
 source flow/common/open.tcl
 set_wire_rc -clock -layer M5
@@ -310,7 +310,7 @@ set setup_margin 12.0
 set hold_margin [expr {min(21.0, $hold_before)}]
 set_extraction_rules_file $::env(RCX_RULES)
 proc route_violations {} {
-    set report [open $::env(BUILD)/6_2_pins.drc.rpt]
+    set report [open $::env(BUILD)/6_final.drc.rpt]
     set count [regexp -all {violation type} [read $report]]
     close $report
     return $count
@@ -330,7 +330,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         layout_repair_in_place -hold -hold_margin $hold_margin -setup_margin $setup_margin
     }
     legalize $cells_before
-    check_placement -verbose -report_file_name $::env(BUILD)/6_2_pins.check.rpt
+    check_placement -verbose -report_file_name $::env(BUILD)/6_final.check.rpt
     output_slews "round $round repaired"
 
     # Nets whose pins changed, or whose cells are new, resized or moved, lose their wires.
@@ -365,9 +365,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "pins: round $round: [dict size $changed] cells new, resized or moved; $touched nets routed again"
 
-    global_route -end_incremental -congestion_report_file $::env(BUILD)/6_2_pins.congestion.rpt
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/6_final.congestion.rpt
     detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-        -output_drc $::env(BUILD)/6_2_pins.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+        -output_drc $::env(BUILD)/6_final.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
 
     # The router can give up with violations left and say that a further call may close
     # them from its wires. With buffers only on the slow outputs, the first round left 30 at
@@ -375,29 +375,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
     for {set call 1} {$call <= 2 && [route_violations] > 0} {incr call} {
         puts "pins: round $round: [route_violations] router violations left, routing again"
         detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-            -output_drc $::env(BUILD)/6_2_pins.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+            -output_drc $::env(BUILD)/6_final.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
     }
     layout_open_rings
 
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
-    check_placement -verbose -report_file_name $::env(BUILD)/6_2_pins.check.rpt
+    check_placement -verbose -report_file_name $::env(BUILD)/6_final.check.rpt
     puts "pins: round $round: [layout_wiring_faults] wiring faults"
-    detailed_route -check_only -output_drc $::env(BUILD)/6_2_pins.drc.rpt
+    detailed_route -check_only -output_drc $::env(BUILD)/6_final.drc.rpt
 
     # Extraction drops the router's patches, so the database is written before it.
     if {$round == $rounds} {
-        write_db $::env(BUILD)/6_2_pins.odb
-        write_def $::env(BUILD)/6_2_pins.def
-        write_verilog $::env(BUILD)/6_2_pins.v
+        write_db $::env(BUILD)/6_final.odb
+        write_def $::env(BUILD)/6_final.def
+        write_verilog $::env(BUILD)/6_final.v
     }
     extract_parasitics
-    write_spef $::env(BUILD)/6_2_pins.spef
+    write_spef $::env(BUILD)/6_final.spef
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(BUILD)/6_2_pins.spef
+        read_spef -corner $corner $::env(BUILD)/6_final.spef
     }
     output_slews "round $round routed"
 }
 
-set stage 6_2_pins
+set stage 6_final
 source flow/mae_slice/report.tcl
