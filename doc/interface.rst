@@ -245,9 +245,8 @@ Cipher link, slice s
      - 1
      - out
      - north
-     - Cipher response ready. High in every cycle from the end of the
-       slice's reset, four rising edges after ``rst_n`` rises, to the next
-       reset.
+     - Cipher response ready. High from the fifth rising edge after
+       ``rst_n`` rises to the next reset.
    * - ``cph_<s>_rsp_keystream``
      - 256
      - in
@@ -347,8 +346,8 @@ address is a 26-bit address of a 32-byte block in the channel's memory (section
      - 1, 1
      - in, out
      - south
-     - Tag-block read data, in ``trreq`` order. The block's ready is high in
-       every cycle from the end of the slice's reset to the next reset.
+     - Tag-block read data, in ``trreq`` order. The block's ready is high
+       from the fifth rising edge after ``rst_n`` rises to the next reset.
    * - ``mc_<s>_trdat_data``
      - 256
      - in
@@ -935,8 +934,8 @@ following, at both levels.
 * All subkeys clear, the seal opens, and slot 0 counts as not written, so
   reads and writes answer ``DECODE_ERROR`` until both of its subkeys are
   written again.
-* The readies toward the neighbours rise as the slice's reset ends, four
-  rising edges after ``rst_n`` rises. The neighbours have nothing to send
+* The readies toward the neighbours are high from the fifth rising edge
+  after ``rst_n`` rises. The neighbours have nothing to send
   then, since every transfer toward the block answers a request. Every other
   ready stays low until the slices have initialised, which clears 64 rows one
   a cycle. ``l2_<p>_req_ready`` rises only once every slice is ready, at the
