@@ -307,14 +307,26 @@ the run that would show them.
      - The completeness rule looks at one response only
      - With two responses to one port, the second granted in the cycle after
        the first, the rule as written lets the second leave two cycles before
-       its tag check.
+       its tag check. In the RTL the case is reads A and B to one port whose
+       ``mc_rdat`` beats transfer in cycles 0 and 2 (with ``LANES`` = 1, any
+       two back-to-back reads): a grant in cycle 7 for the request of cycle 6
+       can take B, whose tag check ends in cycle 8.
      - serious as written
-     - Apply the completeness condition to both responses that a request can
-       cover, as the port rule already does.
-     - ``test=review3`` (``t4_second_response_tag``) on the RTL of commit
-       f2c4dfb: pass. Sixteen pairs of reads from one port, the second of each
-       tampered, at cipher latencies of 1 and 8 cycles, and every tampered read
-       answers ``AUTH_FAIL``.
+     - The completeness condition holds for both responses that a request can
+       cover, as the port rule does: the request for the response after the
+       next is shown only once that response, too, was announced at least
+       two cycles earlier. A and B are granted in cycles 6 and 8, and every
+       response is on ``xb_rsp_valid`` in the cycle after its grant, at
+       ``LANES`` of 2 and 1.
+     - ``test=review3`` (``t4_second_response_tag``): pass. Sixteen pairs of
+       reads from one port, the second of each tampered, at cipher latencies
+       of 1 and 8 cycles, and every tampered read answers ``AUTH_FAIL``. No
+       testbench run checks the cycle of a response against its grant. A
+       directed run at the top, with slices of ``LANES`` = 2 and of
+       ``LANES`` = 1, of 224 such pairs with their beats two cycles apart,
+       checked every slice's ``xb_rsp_valid`` against its grant of the cycle
+       before, and the same check held over every run of ``make bench`` at
+       both lane counts: no response late.
    * - T5
      - The tree key can be sealed while zero
      - After a reset, a read from one port is accepted before another port's

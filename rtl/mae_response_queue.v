@@ -133,22 +133,22 @@ module mae_response_queue (
 
   // Request. A read's result comes four cycles after it is announced, so an
   // entry may be requested from the second cycle after its announcement (it
-  // is then complete when the earliest grant arrives). While a request is
-  // shown, a grant may come in the next cycle, so the next request must hold
-  // for the entry after that grant as well: it is shown only when both
-  // entries exist and go to one port. Both outcomes of a grant in this cycle
-  // are prepared from flops, so the grant only selects between them.
+  // is then complete when the earliest grant arrives); tail_before marks the
+  // entries announced that early. While a request is shown, a grant may come
+  // in the next cycle, so the next request must hold for the entry after
+  // that grant as well: it is shown only when both entries are ready in this
+  // sense and go to one port. Both outcomes of a grant in this cycle are
+  // prepared from flops, so the grant only selects between them.
   wire [3:0] pointer_one = request_pointer + 4'd1;
   wire [3:0] pointer_two = request_pointer + 4'd2;
   wire ready_zero = (tail_before != request_pointer);
   wire ready_one = ready_zero & (tail_before != pointer_one);
-  wire exists_one = (tail != request_pointer) & (tail != pointer_one);
-  wire exists_two = exists_one & (tail != pointer_two);
+  wire ready_two = ready_one & (tail_before != pointer_two);
   wire [2:0] port_zero = port[request_pointer[2:0]];
   wire [2:0] port_one = port[pointer_one[2:0]];
   wire [2:0] port_two = port[pointer_two[2:0]];
-  wire request_idle = xb_rsp_req ? (ready_zero & exists_one & (port_zero == port_one)) : ready_zero;
-  wire request_granted = xb_rsp_req ? (ready_one & exists_two & (port_one == port_two)) : ready_one;
+  wire request_idle = xb_rsp_req ? (ready_one & (port_zero == port_one)) : ready_zero;
+  wire request_granted = xb_rsp_req ? (ready_two & (port_one == port_two)) : ready_one;
 
   // A granted response leaves in the cycle of its grant at the earliest.
   wire [2:0] out_slot = out_pointer[2:0];
