@@ -99,6 +99,14 @@ module mae_tb_memory
       write_requests[k] = 1;
   endfunction
 
+  // Each answer comes after the link's latency and up to spread cycles more,
+  // still in request order. The random stream is drawn from only with a spread.
+  function automatic int latency_spread(int spread);
+    if (spread <= 0)
+      return 0;
+    return int'(next_random(random_state) % (spread + 1));
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n) begin
       random_state = 64'h1234_5678_9abc_def1 ^ (64'(bench_seed) << 32) ^ (64'(SLICE) * 64'h1_0000_0001);
@@ -221,7 +229,7 @@ module mae_tb_memory
         data_addr.push_back(rreq_addr);
         data_beat.push_back(beat);
         data_error.push_back(error);
-        data_due.push_back(cycle + mc_latency[SLICE]);
+        data_due.push_back(cycle + mc_latency[SLICE] + latency_spread(mc_latency_spread[SLICE]));
       end
       if (trreq_valid === 1'b1 && trreq_ready) begin
         bit [255:0] beat;
@@ -232,7 +240,8 @@ module mae_tb_memory
         tag_addr.push_back(trreq_addr);
         tag_beat.push_back(beat);
         tag_error.push_back(error);
-        tag_due.push_back(cycle + mc_tag_latency[SLICE]);
+        tag_due.push_back(cycle + mc_tag_latency[SLICE]
+                          + latency_spread(mc_tag_latency_spread[SLICE]));
       end
 
       // answers, in request order on each link
@@ -253,6 +262,7 @@ module mae_tb_memory
       if (rdat_valid && rdat_ready !== 1'b1) begin
         rdat_valid <= 1'b1;
       end else if (data_addr.size() > 0 && data_due[0] <= cycle + 1
+                   && (mc_rdat_every[SLICE] == 0 || (cycle + 1) % mc_rdat_every[SLICE] == 0)
                    && !chance(random_state, mc_gap_percent[SLICE])) begin
         rdat_valid <= 1'b1;
         rdat_data <= data_beat[0];
@@ -278,7 +288,8 @@ module mae_tb_memory
       // back-pressure
       hold = cycle + 1 < mc_hold_until[SLICE];
       rreq_ready <= !hold && !chance(random_state, mc_stall_percent[SLICE]);
-      wreq_ready <= !hold && !chance(random_state, mc_stall_percent[SLICE]);
+      wreq_ready <= !hold && cycle + 1 >= mc_wreq_hold_until[SLICE]
+                    && !chance(random_state, mc_stall_percent[SLICE]);
       trreq_ready <= !hold && !chance(random_state, mc_stall_percent[SLICE]);
       twreq_ready <= !hold && (mc_twreq_ready_every[SLICE] == 0
                                || (cycle + 1) % mc_twreq_ready_every[SLICE] == 0)

@@ -473,6 +473,51 @@ module tupiza_mae_tb;
           fail($sformatf("l2_%0d response before the end of initialisation", p));
     end
 
+  // Each slice's response link to the crossbar: a grant only for the request
+  // of the cycle before, and a response on xb_rsp_valid exactly in the cycle
+  // after each grant. The top's L2 ports hide a late response, so it is
+  // checked here.
+  logic [SLICES-1:0] slice_rsp_req;
+  logic [SLICES-1:0] slice_rsp_grant;
+  logic [SLICES-1:0] slice_rsp_valid;
+  logic [SLICES-1:0] rsp_req_before = '0;
+  logic [SLICES-1:0] rsp_grant_before = '0;
+  bit rsp_running = 1'b0;
+  int rsp_timing_errors = 0;
+  int back_to_back_grants = 0;
+
+  assign slice_rsp_req = {dut.u_slice5.xb_rsp_req, dut.u_slice4.xb_rsp_req,
+                          dut.u_slice3.xb_rsp_req, dut.u_slice2.xb_rsp_req,
+                          dut.u_slice1.xb_rsp_req, dut.u_slice0.xb_rsp_req};
+  assign slice_rsp_grant = {dut.u_slice5.xb_rsp_grant, dut.u_slice4.xb_rsp_grant,
+                            dut.u_slice3.xb_rsp_grant, dut.u_slice2.xb_rsp_grant,
+                            dut.u_slice1.xb_rsp_grant, dut.u_slice0.xb_rsp_grant};
+  assign slice_rsp_valid = {dut.u_slice5.xb_rsp_valid, dut.u_slice4.xb_rsp_valid,
+                            dut.u_slice3.xb_rsp_valid, dut.u_slice2.xb_rsp_valid,
+                            dut.u_slice1.xb_rsp_valid, dut.u_slice0.xb_rsp_valid};
+
+  always @(posedge clk) begin
+    if (judge && rst_n && rsp_running)
+      for (int s = 0; s < SLICES; s++) begin
+        if (slice_rsp_valid[s] !== rsp_grant_before[s]) begin
+          if (rsp_timing_errors < 10)
+            fail($sformatf("slice %0d xb_rsp_valid is %b in the cycle after xb_rsp_grant %b, not one cycle after its grant",
+                           s, slice_rsp_valid[s], rsp_grant_before[s]));
+          rsp_timing_errors++;
+        end
+        if (slice_rsp_grant[s] === 1'b1 && rsp_req_before[s] !== 1'b1) begin
+          if (rsp_timing_errors < 10)
+            fail($sformatf("slice %0d xb_rsp_grant without xb_rsp_req in the cycle before", s));
+          rsp_timing_errors++;
+        end
+        if (slice_rsp_grant[s] === 1'b1 && rsp_grant_before[s] === 1'b1)
+          back_to_back_grants++;
+      end
+    rsp_running <= rst_n;
+    rsp_req_before <= slice_rsp_req;
+    rsp_grant_before <= slice_rsp_grant;
+  end
+
   // ------------------------------------------------------------------
   // requests and waits
 
@@ -499,6 +544,39 @@ module tupiza_mae_tb;
         queue = queue_of(p);
         queue.items.delete();
       end
+    end
+    @(posedge clk);
+  endtask
+
+  // Waits for every request to be answered, and ends the run with each
+  // request that got no response once limit cycles have passed, since a
+  // slice that hangs would fail every case after it.
+  task automatic drain_or_end(string name, int limit);
+    int waited;
+    int rewritten[SLICES];
+    rewritten = reencrypted_sectors;
+    waited = 0;
+    while (busy() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (busy()) begin
+      fail($sformatf("%s: %0d requests unanswered and %0d not accepted after %0d cycles", name,
+                     outstanding.size(), waiting(0) + waiting(1) + waiting(2) + waiting(3)
+                     + waiting(4) + waiting(5), limit));
+      foreach (outstanding[k])
+        $display("    unanswered: %s accepted at %0d", describe(outstanding[k]),
+                 outstanding[k].t_accept);
+      for (int p = 0; p < PORTS; p++)
+        if (waiting(p) != 0)
+          $display("    port %0d has %0d requests not accepted", p, waiting(p));
+      for (int s = 0; s < SLICES; s++)
+        $display("    slice %0d re-encrypted %0d sectors in that time", s,
+                 reencrypted_sectors[s] - rewritten[s]);
+      @(negedge clk);
+      $display("checks %0d failures %0d", checks, failures);
+      $display("BENCH FAIL");
+      $finish;
     end
     @(posedge clk);
   endtask
@@ -587,6 +665,10 @@ module tupiza_mae_tb;
       mc_stall_percent[s] = 0;
       mc_gap_percent[s] = 0;
       mc_hold_until[s] = 0;
+      mc_wreq_hold_until[s] = 0;
+      mc_latency_spread[s] = 0;
+      mc_tag_latency_spread[s] = 0;
+      mc_rdat_every[s] = 0;
       mc_twreq_stall_percent[s] = 0;
       mc_twreq_ready_every[s] = 0;
       cph_latency_min[s] = 1;
@@ -1073,6 +1155,35 @@ module tupiza_mae_tb;
       fail($sformatf("read latency %0d cycles from the memory beat to the response, above 9",
                      max_latency));
     end_test("latency");
+    response_after_grant();
+  endtask
+
+  // Reads of written sectors, each slice's to one port, with the memory
+  // beats in every second cycle. A slice asks again in the cycle of a grant
+  // and the top grants at once, so a grant in the next cycle can take a read
+  // whose beat came two cycles after the one before. Each response must
+  // still be on xb_rsp_valid in the cycle after its grant (the check on every
+  // slice's response link).
+  task automatic response_after_grant();
+    int grants_before;
+    begin_test("response_after_grant");
+    setup();
+    settle_neighbours();
+    for (int i = 0; i < 32; i++)
+      for (int s = 0; s < SLICES; s++)
+        void'(wr(s, s, 25'h0210000 + 25'(i), pattern(s, 300 + i)));
+    drain();
+    grants_before = back_to_back_grants;
+    for (int s = 0; s < SLICES; s++)
+      mc_rdat_every[s] = 2;
+    for (int i = 0; i < 32; i++)
+      for (int s = 0; s < SLICES; s++)
+        void'(rd(s, s, 25'h0210000 + 25'(i)));
+    drain();
+    if (back_to_back_grants == grants_before)
+      fail("bench: no slice was granted in two consecutive cycles, so no response followed a grant of the cycle before");
+    settle_neighbours();
+    end_test("response_after_grant");
   endtask
 
   // ------------------------------------------------------------------
@@ -1183,6 +1294,57 @@ module tupiza_mae_tb;
     drain(4000);
     end_test("r9_six_ports_one_slice");
     tag_place_in_flight();
+    read_after_held_write();
+  endtask
+
+  // A write of sector 9 is answered while the memory controller holds
+  // mc_wreq_ready low for 300 cycles, so its data may still wait in the
+  // slice. What is issued after the answer must see the new data: a read
+  // from its own port or another (round 0), a partial write and a read
+  // (round 1), and the overflow walk of its line, which reads the sector as
+  // a child (round 2, with sector 5 at minor 63).
+  task automatic read_after_held_write();
+    bit [24:0] sector;
+    bit [24:0] trigger;
+    sector = 25'd9;
+    trigger = 25'd5;
+    for (int round = 0; round < 3; round++) begin
+      begin_test($sformatf("read_after_held_write_%0d", round));
+      setup();
+      for (int s = 0; s < SLICES; s++)
+        void'(wr(s, s, sector, pattern(170 + round, s)));
+      if (round == 2)
+        for (int i = 0; i < 63; i++) begin
+          for (int s = 0; s < SLICES; s++)
+            void'(wr(s, s, trigger, pattern(173, i)));
+          if (i % 20 == 19)
+            drain();
+        end
+      drain();
+      for (int s = 0; s < SLICES; s++) begin
+        mc_wreq_hold_until[s] = cycle + 300;
+        void'(wr(s, s, sector, pattern(174 + round, s)));
+      end
+      drain();
+      for (int s = 0; s < SLICES; s++)
+        case (round)
+          0: void'(rd(s % 2 == 0 ? s : (s + 1) % PORTS, s, sector));
+          1: begin
+            void'(pw((s + 1) % PORTS, s, sector, 32'h0000ffff << (4 * s), pattern(177, s)));
+            void'(rd((s + 1) % PORTS, s, sector));
+          end
+          default:
+            void'(wr(s, s, trigger, pattern(178, s)));
+        endcase
+      drain();
+      if (round == 2) begin
+        for (int s = 0; s < SLICES; s++)
+          void'(rd((s + 1) % PORTS, s, sector));
+        drain();
+      end
+      settle_neighbours();
+      end_test($sformatf("read_after_held_write_%0d", round));
+    end
   endtask
 
   // A read of a sector never written answers at once, while the fetch of its
@@ -1559,6 +1721,70 @@ module tupiza_mae_tb;
       drain();
     end
     end_test("r5_cached_siblings");
+    walk_behind_partial_write();
+  endtask
+
+  // An overflow walk starts while a partial write waits between its two
+  // lookups, and six requests of other lines follow the trigger at once,
+  // each in a tag block of its own. The partial write's commit waits for the
+  // walk, so its tag-block place stays in use throughout, and the walk's
+  // children must still find a place. On slices 0 to 2 the partial write
+  // (byte mask all zero) is of child 1 of the walked line, on slices 3 to 5
+  // of another line. Level-0 line 0x001c0 has key slot 1 and the six requests
+  // are in lines 0x001c1 to 0x001c5, slots 2 to 6. A hang ends the run.
+  task automatic walk_behind_partial_write();
+    bit [24:0] first;
+    bit [24:0] others[12];
+    begin_test("walk_behind_partial_write");
+    setup();
+    first = 25'h0007000;
+    for (int k = 0; k < 12; k++)
+      others[k] = first + 25'(64 * (1 + k % 6) + 32 * (k / 6));
+    for (int s = 0; s < SLICES; s++) begin
+      mc_latency[s] = 30;
+      mc_latency_spread[s] = 50;
+      mc_tag_latency[s] = 1;
+      mc_tag_latency_spread[s] = 49;
+      cph_stall_percent[s] = 72;
+      cph_latency_min[s] = 8;
+      cph_latency_max[s] = 8;
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int c = 0; c < 7; c++)
+        void'(wr(s, s, first + 25'(c), pattern(180, c)));
+    for (int i = 0; i < 63; i++) begin
+      for (int s = 0; s < SLICES; s++)
+        void'(wr(s, s, first + 25'd7, pattern(181, i)));
+      if (i % 20 == 19)
+        drain();
+    end
+    for (int s = 0; s < SLICES; s++)
+      foreach (others[k])
+        void'(wr(s, s, others[k], pattern(182, k)));
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      if (s < 3)
+        void'(pw(s, s, first + 25'd1, 32'h0, pattern(183, s)));
+      else
+        void'(pw(s, s, others[11], 32'h0, pattern(183, s)));
+      void'(wr(s, s, first + 25'd7, pattern(184, s)));
+      void'(rd(s, s, others[0]));
+      void'(wr(s, s, others[1], pattern(185, s)));
+      void'(pw(s, s, others[2], 32'h00ff00ff, pattern(186, s)));
+      void'(rd(s, s, others[3]));
+      void'(pw(s, s, others[4], 32'hff000000, pattern(187, s)));
+      void'(wr(s, s, others[6], pattern(188, s)));
+    end
+    drain_or_end("walk_behind_partial_write", 4000);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int c = 0; c < 9; c++)
+        void'(rd((s + c) % PORTS, s, first + 25'(c)));
+      foreach (others[k])
+        void'(rd((s + k) % PORTS, s, others[k]));
+    end
+    drain_or_end("walk_behind_partial_write", 4000);
+    settle_neighbours();
+    end_test("walk_behind_partial_write");
   endtask
 
   // ------------------------------------------------------------------
@@ -2311,6 +2537,8 @@ module tupiza_mae_tb;
     drain();
     wait_cycles(40);
     check_waiting_tags();
+    if (rsp_timing_errors > 10)
+      $display("%0d response link errors in all, the first 10 shown", rsp_timing_errors);
     @(negedge clk);
     $display("checks %0d failures %0d requests %0d responses %0d overlapping groups %0d cycles %0d",
              checks, failures, requests_total, responses_total, groups_ordered, cycle);
