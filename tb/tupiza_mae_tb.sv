@@ -10,7 +10,7 @@ module tupiza_mae_tb;
   int seed = 1;
   string test = "workload";
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic judge = 1'b0;
   longint watchdog_cycles = 100000;
   int reset_cycles = 16;
@@ -581,34 +581,57 @@ module tupiza_mae_tb;
     @(posedge clk);
   endtask
 
-  // every ready and valid output is low from the sixth edge of a reset
-  task automatic check_quiet();
-    for (int p = 0; p < PORTS; p++)
-      if (l2_req_ready[p] !== 1'b0 || l2_rsp_valid[p] !== 1'b0)
-        fail($sformatf("l2_%0d ready or response valid not low in reset", p));
+  // rising edges of clk since rst_n fell, counted while it is low
+  int reset_edges = 0;
+
+  always @(posedge clk)
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+
+  // The reset's promises after a given number of rising edges with rst_n
+  // low: every l2_<p>_req_ready is low throughout, the L2 responses fall at
+  // the first edge, and the slices' valids and readies at the third.
+  task automatic check_quiet(int edges);
+    for (int p = 0; p < PORTS; p++) begin
+      if (l2_req_ready[p] !== 1'b0)
+        fail($sformatf("l2_%0d_req_ready not low in reset, %0d rising edges after rst_n fell", p,
+                       edges));
+      if (edges >= 1 && l2_rsp_valid[p] !== 1'b0)
+        fail($sformatf("l2_%0d_rsp_valid not low in reset, %0d rising edges after rst_n fell", p,
+                       edges));
+    end
+    if (edges < 3)
+      return;
     for (int s = 0; s < SLICES; s++) begin
       if (cph_rsp_ready[s] !== 1'b0 || mc_rdat_ready[s] !== 1'b0 || mc_trdat_ready[s] !== 1'b0)
-        fail($sformatf("slice %0d response ready not low in reset", s));
+        fail($sformatf("slice %0d response ready not low in reset, %0d rising edges after rst_n fell",
+                       s, edges));
       if (cph_req_valid[s] !== 1'b0 || mc_rreq_valid[s] !== 1'b0 || mc_wreq_valid[s] !== 1'b0
           || mc_trreq_valid[s] !== 1'b0 || mc_twreq_valid[s] !== 1'b0)
-        fail($sformatf("slice %0d request valid not low in reset", s));
+        fail($sformatf("slice %0d request valid not low in reset, %0d rising edges after rst_n fell",
+                       s, edges));
     end
   endtask
 
-  // holds rst_n low for length cycles; the neighbours and the model drop all
+  // Holds rst_n low for length cycles; the neighbours and the model drop all.
+  // The promises are checked a quarter cycle after rst_n falls, for the L2
+  // ready gates' asynchronous path, and then between every two edges. The
+  // run's first reset falls before the clock starts.
   task automatic reset_dut(int length, bit mid_traffic = 1'b0);
     @(negedge clk);
-    rst_n = 1'b0;
+    if (rst_n) begin
+      rst_n = 1'b0;
+      #(period_ns / 4.0);
+      check_quiet(0);
+    end
     // in mid-traffic the reset may drop a sector whose tag block has left
     if (mid_traffic)
       tag_waiting.delete();
     else
       check_waiting_tags();
     model_reset();
-    for (int edge_count = 1; edge_count <= length; edge_count++) begin
+    while (reset_edges < length) begin
       @(negedge clk);
-      if (edge_count >= 6)
-        check_quiet();
+      check_quiet(reset_edges);
     end
     rst_n = 1'b1;
     judge = 1'b1;
@@ -2475,6 +2498,12 @@ module tupiza_mae_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("trace_slice=%d", trace_slice));
     $display("tupiza_mae_tb: test %s seed %0d period %0.3f ns", test, seed, period_ns);
+    // rst_n falls once the block's processes wait for it, so that its
+    // asynchronous paths see the edge
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    #(period_ns / 8.0);
+    check_quiet(0);
     fork
       forever begin
         #(period_ns / 2.0);
