@@ -820,7 +820,7 @@ module tupiza_mae_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // throughput: each slice from its own port
+  // throughput
 
   real window_from_ns = 0.0;
   real window_to_ns = 0.0;
@@ -862,6 +862,32 @@ module tupiza_mae_tb;
     drain();
     rate = lowest;
     $display("FIGURE %s %0d", figure, lowest);
+  endtask
+
+  // One slice fed from ports 0 to ports-1, each alternating reads and full
+  // writes over count consecutive sectors of its own. Each sector is written
+  // once first, so that its counter lines are resident.
+  task automatic measure_one_slice(string figure, int slice, int ports, int count, int skip,
+                                   int window, bit [24:0] base, output int rate);
+    int earlier;
+    for (int i = 0; i < count; i++)
+      for (int p = 0; p < ports; p++)
+        void'(wr(p, slice, base + 25'(p * count + i), pattern(p, 60000 + i)));
+    drain();
+    for (int i = 0; i < count; i++)
+      for (int p = 0; p < ports; p++)
+        if (i % 2 == 0)
+          void'(rd(p, slice, base + 25'(p * count + i)));
+        else
+          void'(wr(p, slice, base + 25'(p * count + i), pattern(p, 61000 + i)));
+    wait_cycles(skip);
+    earlier = completed[slice];
+    wait_cycles(window);
+    rate = (completed[slice] - earlier) * 1000 / window;
+    $display("slice %0d completed %0d sectors in %0d cycles from %0d ports", slice,
+             completed[slice] - earlier, window, ports);
+    drain();
+    $display("FIGURE %s %0d", figure, rate);
   endtask
 
   task automatic warm(bit [24:0] base, int count);
@@ -962,20 +988,47 @@ module tupiza_mae_tb;
     drain();
     end_test("t2_tag_places_in_walk");
 
-    // T3: the sustained workload with each slice fed from two ports in turn,
-    // and from all six
+    // T3: the sustained workload on all six slices at once, each slice fed
+    // from two ports (its reads from its own port, its writes from the next)
+    // and then from all six in turn
     begin_test("t3_two_ports");
     setup();
     warm(25'h0090000, 900);
-    measure_stream("two_port_sectors_per_kcycle", 0, 900, 200, 500, 25'h0090000, rate, 2);
+    measure_stream("six_slices_two_ports_sectors_per_kcycle", 0, 900, 200, 500, 25'h0090000,
+                   rate, 2);
     if (rate < 996)
-      fail($sformatf("workload fed from two ports at %0d sectors per 1,000 cycles, below 996", rate));
+      fail($sformatf("six slices loaded at once, each fed from two ports: %0d sectors per 1,000 cycles, below 996",
+                     rate));
     end_test("t3_two_ports");
     begin_test("t3_six_ports");
-    measure_stream("six_port_sectors_per_kcycle", 0, 900, 200, 500, 25'h0090000, rate, 6);
+    measure_stream("six_slices_six_ports_sectors_per_kcycle", 0, 900, 200, 500, 25'h0090000,
+                   rate, 6);
     if (rate < 996)
-      fail($sformatf("workload fed from six ports at %0d sectors per 1,000 cycles, below 996", rate));
+      fail($sformatf("six slices loaded at once, each fed from all six ports: %0d sectors per 1,000 cycles, below 996",
+                     rate));
     end_test("t3_six_ports");
+    settle_neighbours();
+
+    // T3 on slice 0 alone, fed from ports 0 and 1 and then from all six, each
+    // port over sectors of its own written once before, with keystreams at 8
+    // cycles
+    begin_test("t3_one_slice_two_ports");
+    setup();
+    cph_latency_min[0] = 8;
+    cph_latency_max[0] = 8;
+    measure_one_slice("one_slice_two_ports_sectors_per_kcycle", 0, 2, 400, 200, 1000,
+                      25'h00b0000, rate);
+    if (rate < 996)
+      fail($sformatf("slice 0 alone fed from two ports: %0d sectors per 1,000 cycles, below 996",
+                     rate));
+    end_test("t3_one_slice_two_ports");
+    begin_test("t3_one_slice_six_ports");
+    measure_one_slice("one_slice_six_ports_sectors_per_kcycle", 0, 6, 150, 200, 1000,
+                      25'h00b1000, rate);
+    if (rate < 996)
+      fail($sformatf("slice 0 alone fed from six ports: %0d sectors per 1,000 cycles, below 996",
+                     rate));
+    end_test("t3_one_slice_six_ports");
     settle_neighbours();
 
     // T4: two responses to one port, the second granted in the cycle after
