@@ -483,7 +483,8 @@ module tupiza_mae_tb;
   logic [SLICES-1:0] rsp_req_before = '0;
   logic [SLICES-1:0] rsp_grant_before = '0;
   bit rsp_running = 1'b0;
-  int rsp_timing_errors = 0;
+  int late_responses = 0;
+  int unrequested_grants = 0;
   int back_to_back_grants = 0;
 
   assign slice_rsp_req = {dut.u_slice5.xb_rsp_req, dut.u_slice4.xb_rsp_req,
@@ -500,15 +501,15 @@ module tupiza_mae_tb;
     if (judge && rst_n && rsp_running)
       for (int s = 0; s < SLICES; s++) begin
         if (slice_rsp_valid[s] !== rsp_grant_before[s]) begin
-          if (rsp_timing_errors < 10)
+          if (late_responses < 10)
             fail($sformatf("slice %0d xb_rsp_valid is %b in the cycle after xb_rsp_grant %b, not one cycle after its grant",
                            s, slice_rsp_valid[s], rsp_grant_before[s]));
-          rsp_timing_errors++;
+          late_responses++;
         end
         if (slice_rsp_grant[s] === 1'b1 && rsp_req_before[s] !== 1'b1) begin
-          if (rsp_timing_errors < 10)
+          if (unrequested_grants < 10)
             fail($sformatf("slice %0d xb_rsp_grant without xb_rsp_req in the cycle before", s));
-          rsp_timing_errors++;
+          unrequested_grants++;
         end
         if (slice_rsp_grant[s] === 1'b1 && rsp_grant_before[s] === 1'b1)
           back_to_back_grants++;
@@ -2619,8 +2620,11 @@ module tupiza_mae_tb;
     drain();
     wait_cycles(40);
     check_waiting_tags();
-    if (rsp_timing_errors > 10)
-      $display("%0d response link errors in all, the first 10 shown", rsp_timing_errors);
+    if (late_responses > 10)
+      $display("%0d cycles in all with xb_rsp_valid not one cycle after a grant, the first 10 shown",
+               late_responses);
+    if (unrequested_grants > 10)
+      $display("%0d grants in all without a request, the first 10 shown", unrequested_grants);
     @(negedge clk);
     $display("checks %0d failures %0d requests %0d responses %0d overlapping groups %0d cycles %0d",
              checks, failures, requests_total, responses_total, groups_ordered, cycle);
