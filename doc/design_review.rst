@@ -288,8 +288,10 @@ the run that would show them.
        free, since it holds no request waiting for its counter, but the
        trigger still needs it, so the walk's fifth child finds no place.
      - serious
-     - Keep one place that no live request uses, or give the walker a place of
-       its own. No change has been made.
+     - Fixed in the rule itself. A place counts as held while a request in
+       it still has a counter lookup to come, the trigger and every partial
+       write before its commit included, so the place that the rule keeps
+       empties during the walk.
      - ``test=review3`` (``t2_tag_places_in_walk``), seven reads of other
        tag blocks behind the trigger: pass.
    * - T3

@@ -414,9 +414,13 @@ A write asks for its keystream only once its tag block is present, so it never
 holds a keystream place while it waits for a block.
 
 A level-0 line's 64 sectors span 16 tag blocks, so an overflow walk needs
-places while the requests held behind it may hold all eight. A new request
-therefore never takes the last place that holds no request still waiting for
-its counter, and the walk's children always find one.
+places while the requests held behind it may hold all eight. A request that
+still has a counter lookup to come cannot finish before the walk ends. This
+holds for every request not yet looked up, for the triggering write, whose
+lookup is taken again after the walk, and for every partial write in the
+slice between its first lookup and its commit. A new request therefore never
+takes the last place that holds none of these. That place empties during the
+walk, and the walk's children always find one.
 
 A block that arrives with ``error`` is not kept. Its place never takes a tag
 and is never written back, so the block's other tags in memory stay as they

@@ -44,6 +44,7 @@ module mae_counter_cache (
   output wire         counted_valid,
   output wire [4:0]   counted_tag,
   output wire         counted_commit,
+  output wire         counted_failed,
 
   // walker
   output reg          walk_start,
@@ -574,10 +575,12 @@ module mae_counter_cache (
     end
   end
 
-  // A request answered by a failed walk counts as looked up as well.
+  // A request answered by a failed walk counts as looked up as well, and
+  // that lookup is its last, even a partial write's first.
   assign counted_valid = result_load;
   assign counted_tag = s3_valid ? s3_tag : walk_tag;
   assign counted_commit = s3_valid ? s3_commit : queue_commit_flag[queue_commit[4:0]];
+  assign counted_failed = ~s3_valid;
 
   // line register control
   always @(posedge clk) begin

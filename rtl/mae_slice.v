@@ -358,6 +358,7 @@ module mae_slice #(
   wire         counted_valid;
   wire [4:0]   counted_tag;
   wire         counted_commit;
+  wire         counted_failed;
   wire         commit_valid;
   wire [4:0]   commit_tag;
   wire [1:0]   commit_status;
@@ -405,6 +406,11 @@ module mae_slice #(
     .entry_slot          (entry_slot)
   );
 
+  // A partial write's commit cannot be looked up while an overflow walk
+  // runs, so its tag-block place counts as waiting until its last lookup:
+  // the commit, or a first lookup that a failed walk answers.
+  wire         counted_last = counted_valid & (counted_commit | counted_failed | ~entry_partial[counted_tag]);
+
   // tag-block buffer
   wire         tag_acquire_valid;
   wire [22:0]  tag_acquire_block;
@@ -450,7 +456,7 @@ module mae_slice #(
     .acquire_request_ok (tag_acquire_request_ok),
     .acquire_walker_ok  (tag_acquire_walker_ok),
     .acquire_slot    (tag_acquire_slot),
-    .count_valid     (counted_valid & ~counted_commit),
+    .count_valid     (counted_last),
     .count_slot      (entry_slot[3*counted_tag +: 3]),
     .release_a_valid (tag_release_read),
     .release_a_slot  (tag_release_read_slot),
@@ -625,6 +631,7 @@ module mae_slice #(
     .counted_valid      (counted_valid),
     .counted_tag        (counted_tag),
     .counted_commit     (counted_commit),
+    .counted_failed     (counted_failed),
     .walk_start         (walk_start),
     .walk_overflow      (walk_overflow),
     .walk_tag           (walk_tag),

@@ -6,8 +6,8 @@
 // back before its place fetches the new one. A fetch waits while the same
 // block is still being written back from another place or waits in the
 // memory link's output stage. A new request may not take the last place that
-// holds no request still waiting for its counter, so an overflow walk always
-// finds a place for its children.
+// holds no request still waiting for a counter lookup, so an overflow walk
+// always finds a place for its children.
 module mae_tag_buffer (
   input  wire         clk,
   input  wire         reset,
@@ -23,7 +23,7 @@ module mae_tag_buffer (
   output wire         acquire_walker_ok,
   output wire [2:0]   acquire_slot,
 
-  // a request has read its counter
+  // a request has taken its last counter lookup
   input  wire         count_valid,
   input  wire [2:0]   count_slot,
 
@@ -142,10 +142,11 @@ module mae_tag_buffer (
     end
     victim_slot <= victim_pointer + victim_offset;
   end
-  // Requests that have not read their counter wait behind an overflow walk
-  // until it ends, so a place used only by such requests stays taken during
-  // the walk. A new request therefore keeps at least one place free of
-  // them, and the walk's children get that place once its users are done.
+  // Requests with a counter lookup still to come, the walk's trigger and
+  // partial writes before their commit included, wait behind an overflow
+  // walk until it ends, so a place that holds one stays taken during the
+  // walk. A new request therefore keeps at least one place free of them,
+  // and the walk's children get that place once its users are done.
   reg  [5:0] waiting [0:7];
   reg  [7:0] clear;
   integer w;
@@ -302,7 +303,7 @@ module mae_tag_buffer (
     end
   end
 
-  // requests that have not read their counter, a place
+  // requests with a counter lookup still to come, a place
   reg       count_valid_q;
   reg [2:0] count_slot_q;
   integer v;
