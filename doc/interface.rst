@@ -691,8 +691,11 @@ Full and partial write
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A full write encrypts the data under the sector's new counter, tags it, and
-answers ``OKAY`` once the data has been issued to the memory controller and the
-tag stored in the slice. When its tag block was read with ``error``, the
+answers ``OKAY`` once its data is in the slice's register stage for
+``mc_wreq`` (on ``mc_wreq`` or in the place behind it) and its tag is stored in
+the slice. The memory controller may take the data later. Until it does, the
+slice holds every read of that sector on ``mc_rreq``, so a read issued after
+the answer returns the new data. When its tag block was read with ``error``, the
 write stores no tag and answers ``MEM_ERROR``. Its data is already in memory
 under the new counter, so the sector then reads ``AUTH_FAIL`` until a later
 write succeeds. The block's other tags in memory stay as they were, and a

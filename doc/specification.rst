@@ -544,7 +544,13 @@ Read
    releases its entry.
 4. Otherwise it issues the data read on ``mc_rreq`` and queues a cipher
    request for its key slot, address and counter, sent in issue order once a
-   place for its response is free.
+   place for its response is free. While a write of the same sector is still
+   in the register stage of ``mc_wreq``, the read waits and issues in the
+   cycle after that write transfers. The write path answers a write once its
+   data has entered that stage, and the memory controller orders a read only
+   behind the writes that it has taken, so a read issued after the answer
+   would otherwise return the old data. The old-sector read of a partial
+   write and the reads of an overflow walk's children wait the same way.
 5. The beat enters the lanes from the memory link's output register together
    with its keystream, once its tag block is present and the response queue
    has a place for it. Otherwise it waits there. The read releases its hazard entry
@@ -561,11 +567,12 @@ The write allocates an entry and a tag-block place, and its data waits in the
 write path's queue. The write looks up its counter and increments the minor
 (starting the overflow walk at 63). Once its tag block is present it sends a
 cipher request with the new counter, and when the keystream returns it
-encrypts the data, tags it, issues the sector on ``mc_wreq`` and stores the
-tag in the tag-block buffer. It then answers ``OKAY`` and releases its entry,
-or ``MEM_ERROR`` when its tag block was read with an error (section Tag-block
-buffer). A tag block that serves four consecutive sectors is read once and
-written once.
+encrypts the data, tags it, passes the sector to the register stage of
+``mc_wreq`` and stores the tag in the tag-block buffer. It then answers
+``OKAY`` and releases its entry, or ``MEM_ERROR`` when its tag block was read
+with an error (section Tag-block buffer). The memory controller may take the
+sector only later, and reads of the sector wait for that (section Read). A
+tag block that serves four consecutive sectors is read once and written once.
 
 The data queue has nineteen entries. It holds a full write's data from its
 allocation, through its three-stage lookup and the cipher round trip, until

@@ -34,9 +34,11 @@ module mae_cipher_if (
   input  wire [63:0]  cph_rsp_pad
 );
 
-  // Only the read-data link's next valid is used.
+  // The stage's next valid and second place are not used.
   /* verilator lint_off UNUSEDSIGNAL */
   wire request_next;
+  wire request_skid_valid;
+  wire [99:0] request_skid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // request skid buffer
@@ -51,7 +53,9 @@ module mae_cipher_if (
     .out_valid (cph_req_valid),
     .out_ready (cph_req_ready),
     .out_data  ({cph_req_kind, cph_req_key, cph_req_addr, cph_req_counter}),
-    .out_valid_next (request_next)
+    .out_valid_next (request_next),
+    .skid_valid (request_skid_valid),
+    .skid_data  (request_skid)
   );
 
   // The epoch belongs to the re-key revision and is 0 here.

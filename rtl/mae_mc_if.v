@@ -12,6 +12,9 @@ module mae_mc_if (
   output wire         wreq_ready,
   input  wire [25:0]  wreq_addr,
   input  wire [255:0] wreq_data,
+  // writes that the mc_wreq stage holds in the next cycle
+  output wire [2:0]   wreq_held_valid,
+  output wire [77:0]  wreq_held_addr,
 
   output wire         rdat_valid,
   output reg          rdat_valid_copy,
@@ -65,11 +68,16 @@ module mae_mc_if (
   input  wire         mc_trdat_error
 );
 
-  // Only the read-data link's next valid is used.
+  // Of the stages' next valids and second places, only the write stage's
+  // second place and its address are used.
   /* verilator lint_off UNUSEDSIGNAL */
   wire rreq_next;
+  wire rreq_skid_valid;
+  wire [25:0] rreq_skid;
   wire wreq_next;
+  wire [281:0] wreq_skid;
   /* verilator lint_on UNUSEDSIGNAL */
+  wire wreq_skid_valid;
 
   // sector and line reads
   mae_skid_buffer #(
@@ -83,7 +91,9 @@ module mae_mc_if (
     .out_valid (mc_rreq_valid),
     .out_ready (mc_rreq_ready),
     .out_data  (mc_rreq_addr),
-    .out_valid_next (rreq_next)
+    .out_valid_next (rreq_next),
+    .skid_valid (rreq_skid_valid),
+    .skid_data  (rreq_skid)
   );
 
   // sector and line writes
@@ -98,8 +108,18 @@ module mae_mc_if (
     .out_valid (mc_wreq_valid),
     .out_ready (mc_wreq_ready),
     .out_data  ({mc_wreq_addr, mc_wreq_data}),
-    .out_valid_next (wreq_next)
+    .out_valid_next (wreq_next),
+    .skid_valid (wreq_skid_valid),
+    .skid_data  (wreq_skid)
   );
+
+  // The stage holds in the next cycle the write on mc_wreq unless it
+  // transfers now, and the write in the second place or the one entering,
+  // which never meet since the stage takes a write only with that place
+  // empty. Sector reads wait on mc_rreq behind these, because the write
+  // path answers a write once its data has entered the stage.
+  assign wreq_held_valid = {wreq_valid & wreq_ready, wreq_skid_valid, mc_wreq_valid & ~mc_wreq_ready};
+  assign wreq_held_addr = {wreq_addr, wreq_skid[281:256], mc_wreq_addr};
 
   // read data
   // Beats enter through a plain register at the south edge, so that

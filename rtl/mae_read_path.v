@@ -31,6 +31,10 @@ module mae_read_path (
   input  wire         rreq_ready,
   output wire [25:0]  rreq_addr,
 
+  // writes that the mc_wreq stage holds in the next cycle
+  input  wire [2:0]   write_held_valid,
+  input  wire [77:0]  write_held_addr,
+
   // keystream buffer, reads
   input  wire         read_can_issue,
   output wire         read_issue_valid,
@@ -167,6 +171,40 @@ module mae_read_path (
     end
   endgenerate
 
+  // A sector read waits while a write of its block is still in the mc_wreq
+  // stage, since that write may already be answered and the memory
+  // controller orders a read only behind the writes that it has taken. Each
+  // queue entry registers whether the stage will hold such a write in the
+  // next cycle, so the compare stays off the issue path; a read therefore
+  // leaves in the cycle after its write has transferred.
+  wire [25:0] issue_address = {1'b0, issue_sector};
+  wire        issue_held = |(write_held_valid & {write_held_addr[52 +: 26] == issue_address,
+                                                 write_held_addr[26 +: 26] == issue_address,
+                                                 write_held_addr[0 +: 26] == issue_address});
+  wire [1:0]  queue_held;
+
+  generate
+    for (q = 0; q < 2; q = q + 1) begin : g_held
+      wire [25:0] address = {1'b0, queue_sector[q]};
+      wire        held = |(write_held_valid & {write_held_addr[52 +: 26] == address,
+                                               write_held_addr[26 +: 26] == address,
+                                               write_held_addr[0 +: 26] == address});
+      reg         held_q;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          held_q <= 1'b0;
+        end else if (issue_push & (queue_tail[0] == q)) begin
+          held_q <= issue_held;
+        end else begin
+          held_q <= held;
+        end
+      end
+
+      assign queue_held[q] = held_q;
+    end
+  endgenerate
+
   // beat order, one entry per issued read
   wire [2:0] meta_kind [0:31];
   wire [5:0] meta_tag [0:31];
@@ -187,7 +225,7 @@ module mae_read_path (
   wire can_issue = read_can_issue & rreq_ready & meta_room;
   wire queue_nonempty = (queue_used != 2'd0);
   wire issue_line = line_active & can_issue;
-  wire issue_sector_read = ~line_active & queue_nonempty & can_issue;
+  wire issue_sector_read = ~line_active & queue_nonempty & can_issue & ~queue_held[head_slot];
   assign line_ready = ~line_second & can_issue;
   wire line_first_fire = line_valid & ~line_second & can_issue;
 

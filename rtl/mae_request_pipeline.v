@@ -91,9 +91,11 @@ module mae_request_pipeline (
   wire         landed_valid;
   wire         landed_pop;
   wire [328:0] landed_bits;
-  // Only the read-data link's next valid is used.
+  // The stage's next valid and second place are not used.
   /* verilator lint_off UNUSEDSIGNAL */
   wire landing_next;
+  wire landing_skid_valid;
+  wire [328:0] landing_skid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   mae_skid_buffer #(
@@ -107,7 +109,9 @@ module mae_request_pipeline (
     .out_valid (landed_valid),
     .out_ready (landed_pop),
     .out_data  (landed_bits),
-    .out_valid_next (landing_next)
+    .out_valid_next (landing_next),
+    .skid_valid (landing_skid_valid),
+    .skid_data  (landing_skid)
   );
   assign probe_address = landed_bits[315:291];
 

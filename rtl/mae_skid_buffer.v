@@ -14,11 +14,12 @@ module mae_skid_buffer #(
   output wire [WIDTH-1:0] out_data,
 
   // out_valid of the next cycle
-  output wire             out_valid_next
-);
+  output wire             out_valid_next,
 
-  reg             skid_valid;
-  reg [WIDTH-1:0] skid_data;
+  // entry in the second place
+  output reg              skid_valid,
+  output reg  [WIDTH-1:0] skid_data
+);
 
   wire in_fire = in_valid & in_ready;
   wire main_free = ~out_valid | out_ready;

@@ -110,6 +110,8 @@ module mae_slice #(
   wire         wreq_ready;
   wire [25:0]  wreq_addr;
   wire [255:0] wreq_data;
+  wire [2:0]   wreq_held_valid;
+  wire [77:0]  wreq_held_addr;
   wire         rdat_valid;
   wire         rdat_valid_copy;
   wire         rdat_ready;
@@ -139,6 +141,8 @@ module mae_slice #(
     .wreq_ready     (wreq_ready),
     .wreq_addr      (wreq_addr),
     .wreq_data      (wreq_data),
+    .wreq_held_valid (wreq_held_valid),
+    .wreq_held_addr (wreq_held_addr),
     .rdat_valid     (rdat_valid),
     .rdat_valid_copy (rdat_valid_copy),
     .rdat_ready     (rdat_ready),
@@ -929,6 +933,8 @@ module mae_slice #(
   wire         staged_merge_force;
   /* verilator lint_off UNUSEDSIGNAL */
   wire         staged_merge_next;
+  wire         staged_merge_skid_valid;
+  wire [6:0]   staged_merge_skid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   mae_skid_buffer #(
@@ -942,7 +948,9 @@ module mae_slice #(
     .out_valid      (staged_merge_valid),
     .out_ready      (staged_merge_ready),
     .out_data       ({staged_merge_row, staged_merge_force}),
-    .out_valid_next (staged_merge_next)
+    .out_valid_next (staged_merge_next),
+    .skid_valid     (staged_merge_skid_valid),
+    .skid_data      (staged_merge_skid)
   );
 
   // merge buffer
@@ -1020,6 +1028,8 @@ module mae_slice #(
     .rreq_valid             (rreq_valid),
     .rreq_ready             (rreq_ready),
     .rreq_addr              (rreq_addr),
+    .write_held_valid       (wreq_held_valid),
+    .write_held_addr        (wreq_held_addr),
     .read_can_issue         (read_can_issue),
     .read_issue_valid       (read_issue_valid),
     .read_issue_cipher      (read_issue_cipher),
