@@ -696,8 +696,8 @@ answers ``OKAY`` once its data is in the slice's register stage for
 the slice. The memory controller may take the data later. Until it does, the
 slice holds every read of that sector on ``mc_rreq``, so a read issued after
 the answer returns the new data. When its tag block was read with ``error``, the
-write stores no tag and answers ``MEM_ERROR``. Its data is already in memory
-under the new counter, so the sector then reads ``AUTH_FAIL`` until a later
+write stores no tag and answers ``MEM_ERROR``. Its data goes to memory under
+the new counter all the same, so the sector then reads ``AUTH_FAIL`` until a later
 write succeeds. The block's other tags in memory stay as they were, and a
 sector of an overflow walk whose tag is in that block is left unwritten.
 
@@ -980,14 +980,13 @@ in the order it accepts them (its order).
      - Requests to different sectors of one line are independent. Their
        results do not depend on the order, which is free.
    * - Same line during an overflow walk
-     - Requests that the slice accepted before the triggering write complete
-       before the walk changes the line, except a partial write that has
-       not yet advanced its counter. The walk does not wait for it. Its
-       commit follows the walk, and if its old sector passed, the merged
-       sector is written under ``{M+1, 1}``. Later requests wait until the walk
-       ends and then see the new counters. Their data is unchanged by the
-       walk, except that a child left unwritten reads ``AUTH_FAIL`` or
-       ``MEM_ERROR`` afterwards.
+     - Requests whose lookup comes before the triggering lookup (for a
+       partial write, its commit) complete before the walk changes the line,
+       except partial writes between their two lookups, which commit after
+       it under ``{M+1, 1}`` if their old sector passed. Later lookups wait
+       until the walk ends and then see the new counters. Their data is
+       unchanged by the walk, except that a child left unwritten reads
+       ``AUTH_FAIL`` or ``MEM_ERROR`` afterwards.
    * - Same tag block
      - The four sectors of one tag block are independent, as above. Tag
        updates are never lost, and a read never sees a stale tag.

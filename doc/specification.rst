@@ -344,13 +344,14 @@ When a write would take its sector's minor counter past 63, its entry becomes a
 line entry and the overflow walk of that level-0 line starts.
 
 1. The walk waits until every other entry of the line that has already read
-   its counter has released. Since lookups run in allocation order, these
-   are exactly the older requests in the line. A partial write counts as
+   its counter has released. Requests whose lookup comes before the
+   triggering lookup (for a partial write, its commit) complete before the
+   walk changes the line, except partial writes between their two lookups,
+   which commit after it under ``{M+1, 1}``. A partial write counts as
    having read its counter only at its second lookup (section Partial
-   write), so the walk does not wait for one between its two lookups. Lookups
-   of younger requests in the line are held until the walk ends, and the
-   younger requests that allocated before the entry became a line entry are
-   held with them, as is the second lookup of a partial write in the line.
+   write), so the walk does not wait for one between its two lookups. Later
+   lookups in the line, a partial write's commit among them, wait until the
+   walk ends and then see the new counters.
 2. The walk increments the line's major counter ``M`` and clears every minor.
 3. Each of the 64 children is read and verified under its old counter, then
    re-encrypted and re-tagged under ``{M+1, 0}``. A child that fails its check
@@ -410,8 +411,8 @@ order that reads issue to memory, and a read issues its data read on
 ``mc_rreq`` only once its tag block holds a place, present or being fetched.
 Otherwise a younger read could hold the only free place while an older read's
 beat waits at the head of ``mc_rdat`` for its block, and the slice would stop.
-A write asks for its keystream only once its tag block is present, so it never
-holds a keystream place while it waits for a block.
+A write sends its cipher request and its data without waiting for its tag
+block; its tag waits in the write path until the block is present.
 
 A level-0 line's 64 sectors span 16 tag blocks, so an overflow walk needs
 places while the requests held behind it may hold all eight. A request that
@@ -565,10 +566,11 @@ Full write
 
 The write allocates an entry and a tag-block place, and its data waits in the
 write path's queue. The write looks up its counter and increments the minor
-(starting the overflow walk at 63). Once its tag block is present it sends a
-cipher request with the new counter, and when the keystream returns it
-encrypts the data, tags it, passes the sector to the register stage of
-``mc_wreq`` and stores the tag in the tag-block buffer. It then answers
+(starting the overflow walk at 63). It sends a cipher request with the new
+counter and its data without waiting for its tag block, and when the
+keystream returns it encrypts the data, tags it and passes the sector to the
+register stage of ``mc_wreq``; its tag waits in the write path until the block
+is present and is then stored in the tag-block buffer. It then answers
 ``OKAY`` and releases its entry, or ``MEM_ERROR`` when its tag block was read
 with an error (section Tag-block buffer). The memory controller may take the
 sector only later, and reads of the sector wait for that (section Read). A
@@ -1495,7 +1497,9 @@ The models found these rules, which the sections above state.
 The models also fixed what the plan left open, and these rules are now part of
 the design: the walk writes a never-written child as encrypted zeros without
 reading it, a read issues only once its tag block has a place, a write asks
-for its keystream only once its tag block is present, a beat enters the lanes
+for its keystream only once its tag block is present (the RTL differs here:
+a write sends its cipher request and its data without waiting for the block,
+and its tag waits in the write path until the block is present), a beat enters the lanes
 only with its keystream, its tag block and a response place, a walk child's
 read counts among the reads that hold keystream places, a line write-back
 asks for its pad before it goes out and increments its parent counter as it
