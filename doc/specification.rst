@@ -753,6 +753,14 @@ goal of 996. On the RTL of commit a64c0b1 the testbench measures 1,000 in the
 workload (``test=workload``), and 1,000 for a stream of reads alone and a
 stream of full writes alone (``test=streams``).
 
+The figure holds for a slice fed from its own port. Fed from several ports, a
+slice completes fewer, since each change of response port costs a cycle (the
+design review document, case T3). On the RTL of commit 1bf0292 the testbench
+(``test=review3``) measures, in the same workload: one slice alone, each port
+over sectors of its own, 454 sectors per 1,000 cycles fed from two ports and
+425 fed from six; all six slices loaded at once, 538 each fed from two ports
+and 404 each fed from all six. These miss the goal of 996.
+
 Per sector the slice needs two lane multiplies, one cipher request, and at
 most one counter SRAM access (the line register absorbs the rest). Every four
 sectors need the following transfers.
@@ -816,7 +824,7 @@ The hazard table bounds the rate by Little's law. Each request holds its
 entry for ``R`` cycles, and 32 entries sustain at most ``32 / R`` requests a
 cycle. Every request in the workload waits for one memory round trip, either
 for its own data or for the tag block that an earlier read of the same block
-is fetching. We budgeted the slice's own part at 16 cycles: 5 from allocation
+is fetching. The slice's own part is budgeted at 16 cycles: 5 from allocation
 to the request at the memory port, 6 from the beat to the release, and 5 of
 queueing in skid buffers and behind the tag block. So ``R = L + 16`` for a
 memory latency of ``L`` cycles, and one sector a cycle needs ``L`` of 16 or
