@@ -113,12 +113,14 @@ module mae_mc_if (
     .skid_data  (wreq_skid)
   );
 
-  // The stage holds in the next cycle the write on mc_wreq unless it
-  // transfers now, and the write in the second place or the one entering,
-  // which never meet since the stage takes a write only with that place
-  // empty. Sector reads wait on mc_rreq behind these, because the write
-  // path answers a write once its data has entered the stage.
-  assign wreq_held_valid = {wreq_valid & wreq_ready, wreq_skid_valid, mc_wreq_valid & ~mc_wreq_ready};
+  // The writes that the stage holds: the one on mc_wreq, the one in the
+  // second place and the one entering, which never meet the second since the
+  // stage takes a write only with that place empty. Sector reads wait on
+  // mc_rreq behind these, because the write path answers a write once its
+  // data has entered the stage. The write on mc_wreq counts in the cycle in
+  // which it transfers too, so that mc_wreq_ready, which arrives late in the
+  // cycle, reaches no compare; a read behind it then waits one cycle more.
+  assign wreq_held_valid = {wreq_valid & wreq_ready, wreq_skid_valid, mc_wreq_valid};
   assign wreq_held_addr = {wreq_addr, wreq_skid[281:256], mc_wreq_addr};
 
   // read data

@@ -174,9 +174,9 @@ module mae_read_path (
   // A sector read waits while a write of its block is still in the mc_wreq
   // stage, since that write may already be answered and the memory
   // controller orders a read only behind the writes that it has taken. Each
-  // queue entry registers whether the stage will hold such a write in the
-  // next cycle, so the compare stays off the issue path; a read therefore
-  // leaves in the cycle after its write has transferred.
+  // queue entry registers whether the stage holds such a write, so the
+  // compare stays off the issue path; a read therefore leaves in the second
+  // cycle after its write has transferred.
   wire [25:0] issue_address = {1'b0, issue_sector};
   wire        issue_held = |(write_held_valid & {write_held_addr[52 +: 26] == issue_address,
                                                  write_held_addr[26 +: 26] == issue_address,
