@@ -485,7 +485,6 @@ module tupiza_mae_tb;
   bit rsp_running = 1'b0;
   int late_responses = 0;
   int unrequested_grants = 0;
-  int back_to_back_grants = 0;
 
   assign slice_rsp_req = {dut.u_slice5.xb_rsp_req, dut.u_slice4.xb_rsp_req,
                           dut.u_slice3.xb_rsp_req, dut.u_slice2.xb_rsp_req,
@@ -511,13 +510,63 @@ module tupiza_mae_tb;
             fail($sformatf("slice %0d xb_rsp_grant without xb_rsp_req in the cycle before", s));
           unrequested_grants++;
         end
-        if (slice_rsp_grant[s] === 1'b1 && rsp_grant_before[s] === 1'b1)
-          back_to_back_grants++;
       end
     rsp_running <= rst_n;
     rsp_req_before <= slice_rsp_req;
     rsp_grant_before <= slice_rsp_grant;
   end
+
+  // A grant may come in the cycle after the one before it, so a read whose
+  // response the slice knows of in that earlier grant cycle, from the second
+  // cycle after its mc_rdat beat, could be taken by a grant before its tag
+  // check is done, which is for a grant from the sixth cycle after the beat.
+  // Such pairs of responses to one port are counted here, each read's beat
+  // being found through its request.
+  logic [2:0] slice_rsp_port [SLICES];
+  logic [7:0] slice_rsp_id [SLICES];
+  longint grant_cycle[SLICES][4];
+  int grants_given[SLICES];
+  int grants_used[SLICES];
+  longint previous_grant[SLICES];
+  int previous_port[SLICES];
+  int early_grant_windows = 0;
+
+  assign slice_rsp_port = '{dut.u_slice0.xb_rsp_port, dut.u_slice1.xb_rsp_port,
+                            dut.u_slice2.xb_rsp_port, dut.u_slice3.xb_rsp_port,
+                            dut.u_slice4.xb_rsp_port, dut.u_slice5.xb_rsp_port};
+  assign slice_rsp_id = '{dut.u_slice0.xb_rsp_id, dut.u_slice1.xb_rsp_id,
+                          dut.u_slice2.xb_rsp_id, dut.u_slice3.xb_rsp_id,
+                          dut.u_slice4.xb_rsp_id, dut.u_slice5.xb_rsp_id};
+
+  always @(posedge clk)
+    for (int s = 0; s < SLICES; s++)
+      if (!rst_n) begin
+        grants_given[s] = 0;
+        grants_used[s] = 0;
+        previous_port[s] = -1;
+      end else begin
+        if (slice_rsp_grant[s] === 1'b1) begin
+          grant_cycle[s][grants_given[s] % 4] = cycle;
+          grants_given[s]++;
+        end
+        if (slice_rsp_valid[s] === 1'b1 && grants_used[s] < grants_given[s]) begin
+          longint granted;
+          bit [10:0] k;
+          granted = grant_cycle[s][grants_used[s] % 4];
+          grants_used[s]++;
+          k = {slice_rsp_port[s], slice_rsp_id[s]};
+          if (previous_port[s] == int'(slice_rsp_port[s]) && outstanding.exists(k)
+              && outstanding[k].op == OP_READ) begin
+            bit [28:0] block;
+            block = block_key(s, {1'b0, outstanding[k].addr});
+            if (data_beat_cycle.exists(block) && previous_grant[s] >= data_beat_cycle[block] + 2
+                && previous_grant[s] < data_beat_cycle[block] + 5)
+              early_grant_windows++;
+          end
+          previous_port[s] = int'(slice_rsp_port[s]);
+          previous_grant[s] = granted;
+        end
+      end
 
   // ------------------------------------------------------------------
   // requests and waits
@@ -1240,9 +1289,9 @@ module tupiza_mae_tb;
   // and the top grants at once, so a grant in the next cycle can take a read
   // whose beat came two cycles after the one before. Each response must
   // still be on xb_rsp_valid in the cycle after its grant (the check on every
-  // slice's response link).
+  // slice's response link). The case fails if no read came in such a window.
   task automatic response_after_grant();
-    int grants_before;
+    int windows_before;
     begin_test("response_after_grant");
     setup();
     settle_neighbours();
@@ -1250,15 +1299,17 @@ module tupiza_mae_tb;
       for (int s = 0; s < SLICES; s++)
         void'(wr(s, s, 25'h0210000 + 25'(i), pattern(s, 300 + i)));
     drain();
-    grants_before = back_to_back_grants;
+    windows_before = early_grant_windows;
     for (int s = 0; s < SLICES; s++)
       mc_rdat_every[s] = 2;
     for (int i = 0; i < 32; i++)
       for (int s = 0; s < SLICES; s++)
         void'(rd(s, s, 25'h0210000 + 25'(i)));
     drain();
-    if (back_to_back_grants == grants_before)
-      fail("bench: no slice was granted in two consecutive cycles, so no response followed a grant of the cycle before");
+    $display("response_after_grant: %0d reads known to their slice at the grant before them and incomplete for a grant in the next cycle",
+             early_grant_windows - windows_before);
+    if (early_grant_windows == windows_before)
+      fail("bench: no read was known to its slice in the grant cycle of the response before it to its port and incomplete for a grant in the next cycle");
     settle_neighbours();
     end_test("response_after_grant");
   endtask
