@@ -16,6 +16,7 @@ module mae_read_path (
   input  wire [1:0]   issue_kind,
   input  wire [5:0]   issue_tag,
   input  wire [24:0]  issue_sector,
+  input  wire         issue_held,
   input  wire [2:0]   issue_key,
   input  wire [69:0]  issue_counter,
   input  wire [2:0]   issue_slot,
@@ -31,7 +32,7 @@ module mae_read_path (
   input  wire         rreq_ready,
   output wire [25:0]  rreq_addr,
 
-  // writes that the mc_wreq stage holds in the next cycle
+  // writes that the mc_wreq stage holds
   input  wire [2:0]   write_held_valid,
   input  wire [77:0]  write_held_addr,
 
@@ -176,11 +177,11 @@ module mae_read_path (
   // controller orders a read only behind the writes that it has taken. Each
   // queue entry registers whether the stage holds such a write, so the
   // compare stays off the issue path; a read therefore leaves in the second
-  // cycle after its write has transferred.
-  wire [25:0] issue_address = {1'b0, issue_sector};
-  wire        issue_held = |(write_held_valid & {write_held_addr[52 +: 26] == issue_address,
-                                                 write_held_addr[26 +: 26] == issue_address,
-                                                 write_held_addr[0 +: 26] == issue_address});
+  // cycle after its write has transferred. A read enters the queue with
+  // issue_held from the dispatch, which says whether the stage holds such a
+  // write in this cycle; no write of the read's sector enters the stage in
+  // that cycle, since the write released the sector's hazard entry only once
+  // it had entered, before the read's lookup.
   wire [1:0]  queue_held;
 
   generate
