@@ -325,13 +325,16 @@ the run that would show them.
        ``LANES`` of 2 and 1.
      - ``test=review3`` (``t4_second_response_tag``): pass. Sixteen pairs of
        reads from one port, the second of each tampered, at cipher latencies
-       of 1 and 8 cycles, and every tampered read answers ``AUTH_FAIL``. No
-       testbench run checks the cycle of a response against its grant. A
-       directed run at the top, with slices of ``LANES`` = 2 and of
-       ``LANES`` = 1, of 224 such pairs with their beats two cycles apart,
-       checked every slice's ``xb_rsp_valid`` against its grant of the cycle
-       before, and the same check held over every run of ``make bench`` at
-       both lane counts: no response late.
+       of 1 and 8 cycles, and every tampered read answers ``AUTH_FAIL``. Every
+       run of the testbench checks each slice's ``xb_rsp_valid`` against its
+       grant of the cycle before, and ``test=latency``
+       (``response_after_grant``) reads pairs to one port with their beats two
+       cycles apart, 186 of them in the window where a grant could take an
+       incomplete response: pass on the RTL of commit ad53670 and fail on that
+       of commit 6d764db, before the repair. Slices of ``LANES`` = 1 are not
+       in the testbench; a directed run outside it, on slices with ``LANES`` =
+       1, found 224 late responses of 448 reads before the repair and none
+       after.
    * - T5
      - The tree key can be sealed while zero
      - After a reset, a read from one port is accepted before another port's
