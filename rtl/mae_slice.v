@@ -1227,4 +1227,15 @@ module mae_slice #(
     .xb_rsp_data     (xb_rsp_data)
   );
 
+  // The response link's rules (the interface document, section Response
+  // request and grant): the crossbar grants only a request of the cycle
+  // before, and a response is on xb_rsp_valid in the cycle after its grant
+  // and in no other cycle. Simulation checks them in every run.
+  a_grant_follows_request: assert property (@(posedge clk) disable iff (reset)
+    xb_rsp_grant |-> $past(xb_rsp_req));
+  a_response_follows_grant: assert property (@(posedge clk) disable iff (reset)
+    xb_rsp_grant |=> xb_rsp_valid);
+  a_response_only_after_grant: assert property (@(posedge clk) disable iff (reset)
+    !xb_rsp_grant |=> !xb_rsp_valid);
+
 endmodule
