@@ -91,7 +91,7 @@ check-early-top: top-place
 
 # every level from a clean build through the sign-off command and the project's own checks;
 # runs outside the landing checks. Each step runs even when an earlier one failed.
-SIGNOFF_STEPS := slice-all slice-views signoff-slice top-clean top-gds top-bumps check-bumps signoff-top \
+SIGNOFF_STEPS := slice-all slice-views signoff-slice top-clean top-gds check-bumps check-bumps-case signoff-top \
 	check-routed-slice check-routed-top check-own check-own-cases equiv-slice equiv-top equiv-case \
 	check-scan check-scan-case check-four-state check-four-state-case flat-timing-SS flat-timing-FF
 
@@ -121,8 +121,23 @@ flat-timing-SS flat-timing-FF: flat-timing-%:
 
 # The committed bump feed points must be those of the present power grid. The grid follows
 # the slice's outline, which moves with the RTL until it is frozen, so the landing checks
-# leave this out and make signoff writes the points again first.
-.PHONY: check-bumps
-check-bumps: $(TOP_BUILD)/2_power.odb
-	$(TOP_ENV) SOURCES=$(TOP_BUILD)/bump_sources.toml $(call pnr,flow/tupiza_mae/bump_sources.tcl,$(TOP_BUILD)/bump_check.log)
-	diff -q flow/tupiza_mae/bump_sources.toml $(TOP_BUILD)/bump_sources.toml
+# leave this out. The points are written afresh under build/ and compared with the committed
+# file, which only top-bumps writes, by hand, to be committed.
+BUMP_CHECK := $(TOP_BUILD)/bump_check
+bump_compare = if cmp -s $(1) $(2); then echo "PASS bumps: $(1) holds the points of the present grid"; \
+	else echo "FAIL bumps: $(1) differs from the points of the present grid ($(2))"; diff $(1) $(2) | head -8; exit 1; fi
+
+$(BUMP_CHECK)/bump_sources.toml: $(TOP_BUILD)/2_power.odb flow/tupiza_mae/bump_sources.tcl
+	mkdir -p $(@D)
+	$(TOP_ENV) SOURCES=$@ $(call pnr,flow/tupiza_mae/bump_sources.tcl,$(BUMP_CHECK)/bump_sources.log)
+
+.PHONY: check-bumps check-bumps-case
+check-bumps: $(BUMP_CHECK)/bump_sources.toml
+	@$(call bump_compare,flow/tupiza_mae/bump_sources.toml,$<)
+
+# its failing case: the committed points with the first VDD point moved 10 um east
+check-bumps-case: $(BUMP_CHECK)/bump_sources.toml
+	sed '0,/^    \["M9", /s/^    \["M9", \([0-9]*\)\./    ["M9", 1\1./' flow/tupiza_mae/bump_sources.toml > $(BUMP_CHECK)/moved.toml
+	! cmp -s flow/tupiza_mae/bump_sources.toml $(BUMP_CHECK)/moved.toml
+	! ( $(call bump_compare,$(BUMP_CHECK)/moved.toml,$<) ) > $(BUMP_CHECK)/case.log
+	grep -q '^FAIL bumps: ' $(BUMP_CHECK)/case.log
