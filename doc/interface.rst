@@ -368,7 +368,10 @@ Slice ports
 ``mae_slice`` has one parameter, ``LANES`` (2, or 1 at reduced rate). Its
 crossbar-side ports (``xb_``) face the top's strip. Its cipher and memory
 ports carry the fields of the top's ports of the same name, without the slice
-number, and the top connects them straight through.
+number, and the top connects them straight through. The exceptions are the
+constant ``cph_req_epoch`` and bits 25 to 23 of ``mc_trreq_addr`` and
+``mc_twreq_addr``: the top drives its ports of these from constants of its
+own, and leaves the slice's pins of them unconnected.
 
 .. list-table::
    :header-rows: 1

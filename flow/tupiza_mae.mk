@@ -69,7 +69,8 @@ $(TOP_BUILD)/2_power.odb: $(TOP_BUILD)/1_floorplan.odb flow/tupiza_mae/power.tcl
 $(TOP_BUILD)/3_pins.odb: $(TOP_BUILD)/2_power.odb flow/tupiza_mae/pins.tcl
 	$(TOP_ENV) $(call pnr,flow/tupiza_mae/pins.tcl,$(TOP_BUILD)/3_pins.log)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pins.odb flow/tupiza_mae/place.tcl flow/tupiza_mae/scan.tcl $(TOP_SLICE_LIBS)
+$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pins.odb flow/tupiza_mae/place.tcl flow/tupiza_mae/scan.tcl flow/tupiza_mae/ties.tcl \
+		$(TOP_SLICE_LIBS)
 	$(TOP_ENV) $(call pnr,flow/tupiza_mae/place.tcl,$(TOP_BUILD)/4_place.log)
 
 # Clock tree and the stages after it time and repair the slow and fast corners together,

@@ -663,6 +663,41 @@ module tupiza_mae (
   wire [7:0]     top_scan_in = scan_in[55:48];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Constant outputs of the slices
+  // The epoch is 0 in this revision, and every tag-block address lies in the tag region,
+  // whose base 0x2000000 gives bits 25 to 23. The top drives these ports from constants,
+  // so that each has a driver of its own, and the slices' pins of them stay unconnected.
+  localparam [2:0] TAG_REGION = 3'b100;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [155:0]   slice_trreq_addr;
+  wire [155:0]   slice_twreq_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign cph_0_req_epoch = 1'b0;
+  assign mc_0_trreq_addr = {TAG_REGION, slice_trreq_addr[22:0]};
+  assign mc_0_twreq_addr = {TAG_REGION, slice_twreq_addr[22:0]};
+
+  assign cph_1_req_epoch = 1'b0;
+  assign mc_1_trreq_addr = {TAG_REGION, slice_trreq_addr[48:26]};
+  assign mc_1_twreq_addr = {TAG_REGION, slice_twreq_addr[48:26]};
+
+  assign cph_2_req_epoch = 1'b0;
+  assign mc_2_trreq_addr = {TAG_REGION, slice_trreq_addr[74:52]};
+  assign mc_2_twreq_addr = {TAG_REGION, slice_twreq_addr[74:52]};
+
+  assign cph_3_req_epoch = 1'b0;
+  assign mc_3_trreq_addr = {TAG_REGION, slice_trreq_addr[100:78]};
+  assign mc_3_twreq_addr = {TAG_REGION, slice_twreq_addr[100:78]};
+
+  assign cph_4_req_epoch = 1'b0;
+  assign mc_4_trreq_addr = {TAG_REGION, slice_trreq_addr[126:104]};
+  assign mc_4_twreq_addr = {TAG_REGION, slice_twreq_addr[126:104]};
+
+  assign cph_5_req_epoch = 1'b0;
+  assign mc_5_trreq_addr = {TAG_REGION, slice_trreq_addr[152:130]};
+  assign mc_5_twreq_addr = {TAG_REGION, slice_twreq_addr[152:130]};
+
   // slices
   mae_slice u_slice0 (
     .clk               (clk),
@@ -688,7 +723,7 @@ module tupiza_mae (
     .cph_req_ready     (cph_0_req_ready),
     .cph_req_kind      (cph_0_req_kind),
     .cph_req_key       (cph_0_req_key),
-    .cph_req_epoch     (cph_0_req_epoch),
+    .cph_req_epoch     (),
     .cph_req_addr      (cph_0_req_addr),
     .cph_req_counter   (cph_0_req_counter),
     .cph_rsp_valid     (cph_0_rsp_valid),
@@ -708,10 +743,10 @@ module tupiza_mae (
     .mc_rdat_error     (mc_0_rdat_error),
     .mc_trreq_valid    (mc_0_trreq_valid),
     .mc_trreq_ready    (mc_0_trreq_ready),
-    .mc_trreq_addr     (mc_0_trreq_addr),
+    .mc_trreq_addr     (slice_trreq_addr[25:0]),
     .mc_twreq_valid    (mc_0_twreq_valid),
     .mc_twreq_ready    (mc_0_twreq_ready),
-    .mc_twreq_addr     (mc_0_twreq_addr),
+    .mc_twreq_addr     (slice_twreq_addr[25:0]),
     .mc_twreq_data     (mc_0_twreq_data),
     .mc_trdat_valid    (mc_0_trdat_valid),
     .mc_trdat_ready    (mc_0_trdat_ready),
@@ -746,7 +781,7 @@ module tupiza_mae (
     .cph_req_ready     (cph_1_req_ready),
     .cph_req_kind      (cph_1_req_kind),
     .cph_req_key       (cph_1_req_key),
-    .cph_req_epoch     (cph_1_req_epoch),
+    .cph_req_epoch     (),
     .cph_req_addr      (cph_1_req_addr),
     .cph_req_counter   (cph_1_req_counter),
     .cph_rsp_valid     (cph_1_rsp_valid),
@@ -766,10 +801,10 @@ module tupiza_mae (
     .mc_rdat_error     (mc_1_rdat_error),
     .mc_trreq_valid    (mc_1_trreq_valid),
     .mc_trreq_ready    (mc_1_trreq_ready),
-    .mc_trreq_addr     (mc_1_trreq_addr),
+    .mc_trreq_addr     (slice_trreq_addr[51:26]),
     .mc_twreq_valid    (mc_1_twreq_valid),
     .mc_twreq_ready    (mc_1_twreq_ready),
-    .mc_twreq_addr     (mc_1_twreq_addr),
+    .mc_twreq_addr     (slice_twreq_addr[51:26]),
     .mc_twreq_data     (mc_1_twreq_data),
     .mc_trdat_valid    (mc_1_trdat_valid),
     .mc_trdat_ready    (mc_1_trdat_ready),
@@ -804,7 +839,7 @@ module tupiza_mae (
     .cph_req_ready     (cph_2_req_ready),
     .cph_req_kind      (cph_2_req_kind),
     .cph_req_key       (cph_2_req_key),
-    .cph_req_epoch     (cph_2_req_epoch),
+    .cph_req_epoch     (),
     .cph_req_addr      (cph_2_req_addr),
     .cph_req_counter   (cph_2_req_counter),
     .cph_rsp_valid     (cph_2_rsp_valid),
@@ -824,10 +859,10 @@ module tupiza_mae (
     .mc_rdat_error     (mc_2_rdat_error),
     .mc_trreq_valid    (mc_2_trreq_valid),
     .mc_trreq_ready    (mc_2_trreq_ready),
-    .mc_trreq_addr     (mc_2_trreq_addr),
+    .mc_trreq_addr     (slice_trreq_addr[77:52]),
     .mc_twreq_valid    (mc_2_twreq_valid),
     .mc_twreq_ready    (mc_2_twreq_ready),
-    .mc_twreq_addr     (mc_2_twreq_addr),
+    .mc_twreq_addr     (slice_twreq_addr[77:52]),
     .mc_twreq_data     (mc_2_twreq_data),
     .mc_trdat_valid    (mc_2_trdat_valid),
     .mc_trdat_ready    (mc_2_trdat_ready),
@@ -862,7 +897,7 @@ module tupiza_mae (
     .cph_req_ready     (cph_3_req_ready),
     .cph_req_kind      (cph_3_req_kind),
     .cph_req_key       (cph_3_req_key),
-    .cph_req_epoch     (cph_3_req_epoch),
+    .cph_req_epoch     (),
     .cph_req_addr      (cph_3_req_addr),
     .cph_req_counter   (cph_3_req_counter),
     .cph_rsp_valid     (cph_3_rsp_valid),
@@ -882,10 +917,10 @@ module tupiza_mae (
     .mc_rdat_error     (mc_3_rdat_error),
     .mc_trreq_valid    (mc_3_trreq_valid),
     .mc_trreq_ready    (mc_3_trreq_ready),
-    .mc_trreq_addr     (mc_3_trreq_addr),
+    .mc_trreq_addr     (slice_trreq_addr[103:78]),
     .mc_twreq_valid    (mc_3_twreq_valid),
     .mc_twreq_ready    (mc_3_twreq_ready),
-    .mc_twreq_addr     (mc_3_twreq_addr),
+    .mc_twreq_addr     (slice_twreq_addr[103:78]),
     .mc_twreq_data     (mc_3_twreq_data),
     .mc_trdat_valid    (mc_3_trdat_valid),
     .mc_trdat_ready    (mc_3_trdat_ready),
@@ -920,7 +955,7 @@ module tupiza_mae (
     .cph_req_ready     (cph_4_req_ready),
     .cph_req_kind      (cph_4_req_kind),
     .cph_req_key       (cph_4_req_key),
-    .cph_req_epoch     (cph_4_req_epoch),
+    .cph_req_epoch     (),
     .cph_req_addr      (cph_4_req_addr),
     .cph_req_counter   (cph_4_req_counter),
     .cph_rsp_valid     (cph_4_rsp_valid),
@@ -940,10 +975,10 @@ module tupiza_mae (
     .mc_rdat_error     (mc_4_rdat_error),
     .mc_trreq_valid    (mc_4_trreq_valid),
     .mc_trreq_ready    (mc_4_trreq_ready),
-    .mc_trreq_addr     (mc_4_trreq_addr),
+    .mc_trreq_addr     (slice_trreq_addr[129:104]),
     .mc_twreq_valid    (mc_4_twreq_valid),
     .mc_twreq_ready    (mc_4_twreq_ready),
-    .mc_twreq_addr     (mc_4_twreq_addr),
+    .mc_twreq_addr     (slice_twreq_addr[129:104]),
     .mc_twreq_data     (mc_4_twreq_data),
     .mc_trdat_valid    (mc_4_trdat_valid),
     .mc_trdat_ready    (mc_4_trdat_ready),
@@ -978,7 +1013,7 @@ module tupiza_mae (
     .cph_req_ready     (cph_5_req_ready),
     .cph_req_kind      (cph_5_req_kind),
     .cph_req_key       (cph_5_req_key),
-    .cph_req_epoch     (cph_5_req_epoch),
+    .cph_req_epoch     (),
     .cph_req_addr      (cph_5_req_addr),
     .cph_req_counter   (cph_5_req_counter),
     .cph_rsp_valid     (cph_5_rsp_valid),
@@ -998,10 +1033,10 @@ module tupiza_mae (
     .mc_rdat_error     (mc_5_rdat_error),
     .mc_trreq_valid    (mc_5_trreq_valid),
     .mc_trreq_ready    (mc_5_trreq_ready),
-    .mc_trreq_addr     (mc_5_trreq_addr),
+    .mc_trreq_addr     (slice_trreq_addr[155:130]),
     .mc_twreq_valid    (mc_5_twreq_valid),
     .mc_twreq_ready    (mc_5_twreq_ready),
-    .mc_twreq_addr     (mc_5_twreq_addr),
+    .mc_twreq_addr     (slice_twreq_addr[155:130]),
     .mc_twreq_data     (mc_5_twreq_data),
     .mc_trdat_valid    (mc_5_trdat_valid),
     .mc_trdat_ready    (mc_5_trdat_ready),

@@ -51,12 +51,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "the chip's reset; the synchronizer stays outside the scan chains in shift mode"
 
-# The slices' constant outputs reach the top's ports with no timing arc in the slices' views.
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.cph_req_epoch", "u_slice*.mc_trreq_addr", "u_slice*.mc_twreq_addr"]
-to = ["cph_*_req_epoch", "mc_*_trreq_addr", "mc_*_twreq_addr"]
-reason = "constant by the specification (Interface, memory-controller and cipher links): the epoch bit stays 0 until the re-key revision, and bits 25 to 23 of a tag-block address are the tag region's fixed base 0x2000000"
+# Outputs that are constant by the specification (Interface, memory-controller and cipher
+# links), each driven by a tie cell of its own at the top
+[[allow]]
+what = "constant_output"
+names = ["cph_*_req_epoch", "mc_*_trreq_addr[23]", "mc_*_trreq_addr[24]", "mc_*_trreq_addr[25]", "mc_*_twreq_addr[23]", "mc_*_twreq_addr[24]", "mc_*_twreq_addr[25]"]
+reason = "the epoch bit stays 0 until the re-key revision, and bits 25 to 23 of a tag-block address are the tag region's fixed base 0x2000000"
 
 # Scan is stitched by the layout flow; the RTL declares the ports and ties scan_out low.
 [[inserted]]

@@ -143,8 +143,9 @@ global_placement -density 0.6
 source [file dirname [info script]]/scan.tcl
 
 # Every port gets a buffer at its pin, in the row strips beside it, of the regular threshold
-# to spare the low-threshold share.
+# to spare the low-threshold share; a constant output takes a tie cell in its place.
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+source [file dirname [info script]]/ties.tcl
 
 global_placement -timing_driven -density 0.4 -pad_left 2 -pad_right 2
 
