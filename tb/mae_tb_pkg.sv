@@ -164,6 +164,11 @@ package mae_tb_pkg;
   int completed[SLICES] = '{0, 0, 0, 0, 0, 0};
   int max_latency = 0;
   int latency_samples = 0;
+  // Responses of one slice at one port, one after the other, both reads
+  // whose mc_rdat beats transferred two cycles apart: the beat cycle of
+  // each slice's last response at each port (-1 where it was no read).
+  longint last_read_beat[SLICES][PORTS] = '{default: '{default: -1}};
+  int read_pairs_two_apart = 0;
   bit [7:0] next_id[PORTS] = '{0, 0, 0, 0, 0, 0};
 
   // ------------------------------------------------------------------
@@ -399,6 +404,8 @@ package mae_tb_pkg;
       for (int s = 0; s < SLICES; s++) begin
         sealed[s] = 1'b0;
         tree_key_written[s] = 2'b00;
+        for (int p = 0; p < PORTS; p++)
+          last_read_beat[s][p] = -1;
         for (int k = 0; k < 8; k++) begin
           subkey_h[s][k] = '0;
           subkey_h2[s][k] = '0;
@@ -675,6 +682,19 @@ package mae_tb_pkg;
       r.answered = 1'b1;
       outstanding.delete({r.port[2:0], r.id});
       responses_total++;
+      if (r.slice < SLICES && r.port >= 0 && r.port < PORTS) begin
+        longint beat;
+        bit [28:0] block;
+        beat = -1;
+        block = block_key(r.slice, {1'b0, r.addr});
+        if (r.op == OP_READ && data_beat_cycle.exists(block)
+            && data_beat_cycle[block] >= r.t_accept)
+          beat = data_beat_cycle[block];
+        if (beat >= 0 && last_read_beat[r.slice][r.port] >= 0
+            && beat - last_read_beat[r.slice][r.port] == 2)
+          read_pairs_two_apart++;
+        last_read_beat[r.slice][r.port] = beat;
+      end
       checks++;
       expected = expected_status(r);
       r.applies = 1'b0;

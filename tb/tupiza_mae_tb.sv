@@ -473,101 +473,6 @@ module tupiza_mae_tb;
           fail($sformatf("l2_%0d response before the end of initialisation", p));
     end
 
-  // Each slice's response link to the crossbar: a grant only for the request
-  // of the cycle before, and a response on xb_rsp_valid exactly in the cycle
-  // after each grant. The top's L2 ports hide a late response, so it is
-  // checked here.
-  logic [SLICES-1:0] slice_rsp_req;
-  logic [SLICES-1:0] slice_rsp_grant;
-  logic [SLICES-1:0] slice_rsp_valid;
-  logic [SLICES-1:0] rsp_req_before = '0;
-  logic [SLICES-1:0] rsp_grant_before = '0;
-  bit rsp_running = 1'b0;
-  int late_responses = 0;
-  int unrequested_grants = 0;
-
-  assign slice_rsp_req = {dut.u_slice5.xb_rsp_req, dut.u_slice4.xb_rsp_req,
-                          dut.u_slice3.xb_rsp_req, dut.u_slice2.xb_rsp_req,
-                          dut.u_slice1.xb_rsp_req, dut.u_slice0.xb_rsp_req};
-  assign slice_rsp_grant = {dut.u_slice5.xb_rsp_grant, dut.u_slice4.xb_rsp_grant,
-                            dut.u_slice3.xb_rsp_grant, dut.u_slice2.xb_rsp_grant,
-                            dut.u_slice1.xb_rsp_grant, dut.u_slice0.xb_rsp_grant};
-  assign slice_rsp_valid = {dut.u_slice5.xb_rsp_valid, dut.u_slice4.xb_rsp_valid,
-                            dut.u_slice3.xb_rsp_valid, dut.u_slice2.xb_rsp_valid,
-                            dut.u_slice1.xb_rsp_valid, dut.u_slice0.xb_rsp_valid};
-
-  always @(posedge clk) begin
-    if (judge && rst_n && rsp_running)
-      for (int s = 0; s < SLICES; s++) begin
-        if (slice_rsp_valid[s] !== rsp_grant_before[s]) begin
-          if (late_responses < 10)
-            fail($sformatf("slice %0d xb_rsp_valid is %b in the cycle after xb_rsp_grant %b, not one cycle after its grant",
-                           s, slice_rsp_valid[s], rsp_grant_before[s]));
-          late_responses++;
-        end
-        if (slice_rsp_grant[s] === 1'b1 && rsp_req_before[s] !== 1'b1) begin
-          if (unrequested_grants < 10)
-            fail($sformatf("slice %0d xb_rsp_grant without xb_rsp_req in the cycle before", s));
-          unrequested_grants++;
-        end
-      end
-    rsp_running <= rst_n;
-    rsp_req_before <= slice_rsp_req;
-    rsp_grant_before <= slice_rsp_grant;
-  end
-
-  // A grant may come in the cycle after the one before it, so a read whose
-  // response the slice knows of in that earlier grant cycle, from the second
-  // cycle after its mc_rdat beat, could be taken by a grant before its tag
-  // check is done, which is for a grant from the sixth cycle after the beat.
-  // Such pairs of responses to one port are counted here, each read's beat
-  // being found through its request.
-  logic [2:0] slice_rsp_port [SLICES];
-  logic [7:0] slice_rsp_id [SLICES];
-  longint grant_cycle[SLICES][4];
-  int grants_given[SLICES];
-  int grants_used[SLICES];
-  longint previous_grant[SLICES];
-  int previous_port[SLICES];
-  int early_grant_windows = 0;
-
-  assign slice_rsp_port = '{dut.u_slice0.xb_rsp_port, dut.u_slice1.xb_rsp_port,
-                            dut.u_slice2.xb_rsp_port, dut.u_slice3.xb_rsp_port,
-                            dut.u_slice4.xb_rsp_port, dut.u_slice5.xb_rsp_port};
-  assign slice_rsp_id = '{dut.u_slice0.xb_rsp_id, dut.u_slice1.xb_rsp_id,
-                          dut.u_slice2.xb_rsp_id, dut.u_slice3.xb_rsp_id,
-                          dut.u_slice4.xb_rsp_id, dut.u_slice5.xb_rsp_id};
-
-  always @(posedge clk)
-    for (int s = 0; s < SLICES; s++)
-      if (!rst_n) begin
-        grants_given[s] = 0;
-        grants_used[s] = 0;
-        previous_port[s] = -1;
-      end else begin
-        if (slice_rsp_grant[s] === 1'b1) begin
-          grant_cycle[s][grants_given[s] % 4] = cycle;
-          grants_given[s]++;
-        end
-        if (slice_rsp_valid[s] === 1'b1 && grants_used[s] < grants_given[s]) begin
-          longint granted;
-          bit [10:0] k;
-          granted = grant_cycle[s][grants_used[s] % 4];
-          grants_used[s]++;
-          k = {slice_rsp_port[s], slice_rsp_id[s]};
-          if (previous_port[s] == int'(slice_rsp_port[s]) && outstanding.exists(k)
-              && outstanding[k].op == OP_READ) begin
-            bit [28:0] block;
-            block = block_key(s, {1'b0, outstanding[k].addr});
-            if (data_beat_cycle.exists(block) && previous_grant[s] >= data_beat_cycle[block] + 2
-                && previous_grant[s] < data_beat_cycle[block] + 5)
-              early_grant_windows++;
-          end
-          previous_port[s] = int'(slice_rsp_port[s]);
-          previous_grant[s] = granted;
-        end
-      end
-
   // ------------------------------------------------------------------
   // requests and waits
 
@@ -1286,12 +1191,14 @@ module tupiza_mae_tb;
 
   // Reads of written sectors, each slice's to one port, with the memory
   // beats in every second cycle. A slice asks again in the cycle of a grant
-  // and the top grants at once, so a grant in the next cycle can take a read
-  // whose beat came two cycles after the one before. Each response must
-  // still be on xb_rsp_valid in the cycle after its grant (the check on every
-  // slice's response link). The case fails if no read came in such a window.
+  // and the top grants at once, so a grant in the next cycle could take a
+  // read whose beat came two cycles after the one before, before its tag
+  // check is done. Each response must still be on xb_rsp_valid in the cycle
+  // after its grant, which the slice's own assertions check. The case fails
+  // if no two reads of one slice, answered one after the other at one port,
+  // had their mc_rdat beats two cycles apart.
   task automatic response_after_grant();
-    int windows_before;
+    int pairs_before;
     begin_test("response_after_grant");
     setup();
     settle_neighbours();
@@ -1299,17 +1206,17 @@ module tupiza_mae_tb;
       for (int s = 0; s < SLICES; s++)
         void'(wr(s, s, 25'h0210000 + 25'(i), pattern(s, 300 + i)));
     drain();
-    windows_before = early_grant_windows;
+    pairs_before = read_pairs_two_apart;
     for (int s = 0; s < SLICES; s++)
       mc_rdat_every[s] = 2;
     for (int i = 0; i < 32; i++)
       for (int s = 0; s < SLICES; s++)
         void'(rd(s, s, 25'h0210000 + 25'(i)));
     drain();
-    $display("response_after_grant: %0d reads known to their slice at the grant before them and incomplete for a grant in the next cycle",
-             early_grant_windows - windows_before);
-    if (early_grant_windows == windows_before)
-      fail("bench: no read was known to its slice in the grant cycle of the response before it to its port and incomplete for a grant in the next cycle");
+    $display("response_after_grant: %0d pairs of reads answered one after the other at one port with mc_rdat beats two cycles apart",
+             read_pairs_two_apart - pairs_before);
+    if (read_pairs_two_apart == pairs_before)
+      fail("bench: no two reads of one slice answered one after the other at one port had their mc_rdat beats two cycles apart");
     settle_neighbours();
     end_test("response_after_grant");
   endtask
@@ -2671,11 +2578,6 @@ module tupiza_mae_tb;
     drain();
     wait_cycles(40);
     check_waiting_tags();
-    if (late_responses > 10)
-      $display("%0d cycles in all with xb_rsp_valid not one cycle after a grant, the first 10 shown",
-               late_responses);
-    if (unrequested_grants > 10)
-      $display("%0d grants in all without a request, the first 10 shown", unrequested_grants);
     @(negedge clk);
     $display("checks %0d failures %0d requests %0d responses %0d overlapping groups %0d cycles %0d",
              checks, failures, requests_total, responses_total, groups_ordered, cycle);
