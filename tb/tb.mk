@@ -22,18 +22,18 @@ $(TB_BINARY): $(TB_RTL) $(TB_FILES) tb/tb.mk
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $(TB_RTL) $(TB_FILES) \
 	  > $(TB_DIR)/verilator.log 2>&1 || { tail -20 $(TB_DIR)/verilator.log; exit 1; }
 
-# a run passes when its last line is BENCH PASS
+# a run passes when its last line is BENCH PASS and the simulator exits 0
 .PHONY: bench
 bench: $(TB_BINARY)
 	mkdir -p $(TB_DIR)/runs
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  args=$$(echo "+$$run" | sed 's/,/ +/g'); \
-	  timeout 600 $(TB_BINARY) $$args +period_ns=$(TB_PERIOD) > $(TB_DIR)/runs/$$run.log 2>&1; \
+	  timeout 600 $(TB_BINARY) $$args +period_ns=$(TB_PERIOD) > $(TB_DIR)/runs/$$run.log 2>&1; status=$$?; \
 	  verdict=$$(grep -v '^- ' $(TB_DIR)/runs/$$run.log | tail -1); \
 	  grep '^FIGURE' $(TB_DIR)/runs/$$run.log; \
 	  echo "$$run: $$verdict"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
 
@@ -46,10 +46,10 @@ bench-4state:
 	  printf '%s\n' $(TB_RTL) $(TB_FILES) > $$list; \
 	  echo "+$$run" | sed 's/,/\n+/g' >> $$list; \
 	  echo "+period_ns=$(TB_PERIOD)" >> $$list; \
-	  $(call simulate,$$list,tupiza_mae_tb,1,$(TB_DIR)/four_state/$$run.log); \
+	  $(call simulate,$$list,tupiza_mae_tb,1,$(TB_DIR)/four_state/$$run.log); status=$$?; \
 	  verdict=$$(grep 'BENCH \(PASS\|FAIL\)' $(TB_DIR)/four_state/$$run.log | tail -1); \
-	  echo "$$run: $${verdict:-no verdict}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  echo "$$run: $${verdict:-no verdict}, exit $$status"; \
+	  [ "$$verdict" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
 
