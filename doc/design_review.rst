@@ -325,13 +325,14 @@ the run that would show them.
        ``LANES`` of 2 and 1.
      - ``test=review3`` (``t4_second_response_tag``): pass. Sixteen pairs of
        reads from one port, the second of each tampered, at cipher latencies
-       of 1 and 8 cycles, and every tampered read answers ``AUTH_FAIL``. Every
-       run of the testbench checks each slice's ``xb_rsp_valid`` against its
-       grant of the cycle before, and ``test=latency``
-       (``response_after_grant``) reads pairs to one port with their beats two
-       cycles apart, 186 of them in the window where a grant could take an
-       incomplete response: pass on the RTL of commit ad53670 and fail on that
-       of commit 6d764db, before the repair. Slices of ``LANES`` = 1 are not
+       of 1 and 8 cycles, and every tampered read answers ``AUTH_FAIL``. The
+       slice's own assertions check in every simulation run that each
+       response is on ``xb_rsp_valid`` in the cycle after its grant and in no
+       other, and ``test=latency`` (``response_after_grant``) reads 186 pairs
+       of sectors to one port with their beats two cycles apart: pass on the
+       RTL of commit 1331e39, and fail on that RTL with the response queue of
+       commit 6d764db, before the repair (an assertion fails in both
+       simulators). Slices of ``LANES`` = 1 are not
        in the testbench; a directed run outside it, on slices with ``LANES`` =
        1, found 224 late responses of 448 reads before the repair and none
        after.
