@@ -547,7 +547,7 @@ Read
    request for its key slot, address and counter, sent in issue order once a
    place for its response is free. While a write of the same sector is still
    in the register stage of ``mc_wreq``, the read waits and issues in the
-   second cycle after that write transfers. The write path answers a write once its
+   third cycle after that write transfers. The write path answers a write once its
    data has entered that stage, and the memory controller orders a read only
    behind the writes that it has taken, so a read issued after the answer
    would otherwise return the old data. The old-sector read of a partial

@@ -50,8 +50,7 @@ module mae_lookup_dispatch (
   output wire [2:0]   read_slot,
   output wire         read_held,
 
-  // the writes of the mc_wreq stage: the one entering it, the one in its
-  // second place and the one on mc_wreq
+  // the writes that the mc_wreq stage held or took in the cycle before
   input  wire [2:0]   write_held_valid,
   input  wire [77:0]  write_held_addr,
 
@@ -143,13 +142,12 @@ module mae_lookup_dispatch (
   // (mae_read_path), and read_held tells the read path so as the read
   // enters its queue. entry_held has a bit for each hazard entry, registered
   // from the compare of the entry's sector with the writes that the stage
-  // holds in the next cycle, so that the read's selection takes one bit of
-  // it beside its selection of the sector. A bit speaks of the entry's
-  // present sector, since a read reaches the dispatch at least three cycles
-  // after its entry was allocated. A walk child's sector comes from the
-  // walker's registers and is compared as it is selected, with the stage's
-  // two places; no other write of a child's sector enters the stage during
-  // the walk.
+  // held or took in the cycle before, so that the read's selection takes one
+  // bit of it beside its selection of the sector. A bit speaks of the
+  // entry's present sector, since a read reaches the dispatch at least three
+  // cycles after its entry was allocated. A walk child's sector comes from
+  // the walker's registers and is compared as it is selected; no other
+  // write of a child's sector enters the stage during the walk.
   reg  [31:0] entry_held;
   genvar e;
   generate
@@ -168,8 +166,9 @@ module mae_lookup_dispatch (
     end
   endgenerate
   wire [25:0] child_address = {1'b0, child_sector};
-  wire        child_held = (write_held_valid[1] & (write_held_addr[26 +: 26] == child_address)) |
-                           (write_held_valid[0] & (write_held_addr[0 +: 26] == child_address));
+  wire        child_held = |(write_held_valid & {write_held_addr[52 +: 26] == child_address,
+                                                 write_held_addr[26 +: 26] == child_address,
+                                                 write_held_addr[0 +: 26] == child_address});
   assign read_held = job_child ? child_held : entry_held[entry];
 
   assign write_request_valid = go & need_write;

@@ -12,9 +12,9 @@ module mae_mc_if (
   output wire         wreq_ready,
   input  wire [25:0]  wreq_addr,
   input  wire [255:0] wreq_data,
-  // writes that the mc_wreq stage holds in the next cycle
-  output wire [2:0]   wreq_held_valid,
-  output wire [77:0]  wreq_held_addr,
+  // the writes that the mc_wreq stage held or took in the cycle before
+  output reg  [2:0]   wreq_held_valid,
+  output reg  [77:0]  wreq_held_addr,
 
   output wire         rdat_valid,
   output reg          rdat_valid_copy,
@@ -113,15 +113,21 @@ module mae_mc_if (
     .skid_data  (wreq_skid)
   );
 
-  // The writes that the stage holds: the one on mc_wreq, the one in the
-  // second place and the one entering, which never meet the second since the
-  // stage takes a write only with that place empty. Sector reads wait on
-  // mc_rreq behind these, because the write path answers a write once its
-  // data has entered the stage. The write on mc_wreq counts in the cycle in
-  // which it transfers too, so that mc_wreq_ready, which arrives late in the
-  // cycle, reaches no compare; a read behind it then waits one cycle more.
-  assign wreq_held_valid = {wreq_valid & wreq_ready, wreq_skid_valid, mc_wreq_valid};
-  assign wreq_held_addr = {wreq_addr, wreq_skid[281:256], mc_wreq_addr};
+  // Copies, for the read path's compares, of the writes that the stage held
+  // in the cycle before (the one on mc_wreq and the one in the second place)
+  // and of the one that entered it then: every write that the stage can hold
+  // in this cycle is among them. Sector reads wait on mc_rreq behind these,
+  // because the write path answers a write once its data has entered the
+  // stage. The copies are the compares' only load on the stage, whose
+  // registers stay by the pins, and no compare reads mc_wreq_ready.
+  always @(posedge clk) begin
+    if (reset) begin
+      wreq_held_valid <= 3'b000;
+    end else begin
+      wreq_held_valid <= {wreq_valid & wreq_ready, wreq_skid_valid, mc_wreq_valid};
+    end
+    wreq_held_addr <= {wreq_addr, wreq_skid[281:256], mc_wreq_addr};
+  end
 
   // read data
   // Beats enter through a plain register at the south edge, so that

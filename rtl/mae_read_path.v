@@ -32,7 +32,7 @@ module mae_read_path (
   input  wire         rreq_ready,
   output wire [25:0]  rreq_addr,
 
-  // writes that the mc_wreq stage holds
+  // writes that the mc_wreq stage held or took in the cycle before
   input  wire [2:0]   write_held_valid,
   input  wire [77:0]  write_held_addr,
 
@@ -175,13 +175,12 @@ module mae_read_path (
   // A sector read waits while a write of its block is still in the mc_wreq
   // stage, since that write may already be answered and the memory
   // controller orders a read only behind the writes that it has taken. Each
-  // queue entry registers whether the stage holds such a write, so the
-  // compare stays off the issue path; a read therefore leaves in the second
-  // cycle after its write has transferred. A read enters the queue with
-  // issue_held from the dispatch, which says whether the stage holds such a
-  // write in this cycle; no write of the read's sector enters the stage in
-  // that cycle, since the write released the sector's hazard entry only once
-  // it had entered, before the read's lookup.
+  // queue entry registers whether the writes that the stage held or took in
+  // the cycle before include one of its sector; a read therefore leaves in
+  // the third cycle after its write has transferred. A read enters the queue
+  // with issue_held from the dispatch, formed the same way. No write of a
+  // sector enters the stage while a read of it holds its hazard entry, and
+  // the write that released the entry before the read had entered by then.
   wire [1:0]  queue_held;
 
   generate

@@ -4,6 +4,12 @@ source flow/common/open.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
 
+# Setup repair here may spend 20% of area on each percent of the period. At its
+# default the ECO rounds on the RTL of commit ad53670 stopped at -26.2 ps at SS, with
+# steps that would have gained more marked as costing too much, while 16,081 um2 of the
+# core (57.8% of the cells' area) stood free.
+layout_spend_area 20
+
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(SPEF)
 }
