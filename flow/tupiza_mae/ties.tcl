@@ -2,9 +2,9 @@
 #
 # The RTL drives the slices' constant outputs (the epoch, bits 25 to 23 of the tag-block
 # addresses) at the top from constants. Synthesis gives every such port a buffer from one
-# tie net for each value, and the port stage another buffer, so a single tie net would
-# run across the die to 42 ports. Each constant port gets a tie cell of the same master on
-# its own net instead, and global placement puts it by its pin.
+# tie net for each value, so a single tie net would run across the die to 42 ports. Each
+# constant port gets a tie cell of the same master on its own net instead, and global
+# placement puts it by its pin.
 set block [ord::get_db_block]
 
 # slice pins whose nets nothing reads are left unconnected
