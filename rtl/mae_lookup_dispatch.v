@@ -6,9 +6,6 @@
 // writes on its commit. A sector never written is answered or merged as
 // zeros.
 module mae_lookup_dispatch (
-  input  wire         clk,
-  input  wire         reset,
-
   // counter-cache result
   input  wire         result_valid,
   output wire         result_ready,
@@ -48,11 +45,6 @@ module mae_lookup_dispatch (
   output wire [2:0]   read_key,
   output wire [69:0]  read_counter,
   output wire [2:0]   read_slot,
-  output wire         read_held,
-
-  // the writes that the mc_wreq stage held or took in the cycle before
-  input  wire [2:0]   write_held_valid,
-  input  wire [77:0]  write_held_addr,
 
   // keystream of a write
   output wire         write_request_valid,
@@ -137,39 +129,6 @@ module mae_lookup_dispatch (
   assign read_key = key;
   assign read_counter = old_counter;
   assign read_slot = slot;
-
-  // A read waits while the mc_wreq stage holds a write of its sector
-  // (mae_read_path), and read_held tells the read path so as the read
-  // enters its queue. entry_held has a bit for each hazard entry, registered
-  // from the compare of the entry's sector with the writes that the stage
-  // held or took in the cycle before, so that the read's selection takes one
-  // bit of it beside its selection of the sector. A bit speaks of the
-  // entry's present sector, since a read reaches the dispatch at least three
-  // cycles after its entry was allocated. A walk child's sector comes from
-  // the walker's registers and is compared as it is selected; no other
-  // write of a child's sector enters the stage during the walk.
-  reg  [31:0] entry_held;
-  genvar e;
-  generate
-    for (e = 0; e < 32; e = e + 1) begin : g_entry_held
-      wire [25:0] address = {1'b0, entry_address[25*e +: 25]};
-      wire        held_next = |(write_held_valid & {write_held_addr[52 +: 26] == address,
-                                                    write_held_addr[26 +: 26] == address,
-                                                    write_held_addr[0 +: 26] == address});
-      always @(posedge clk) begin
-        if (reset) begin
-          entry_held[e] <= 1'b0;
-        end else begin
-          entry_held[e] <= held_next;
-        end
-      end
-    end
-  endgenerate
-  wire [25:0] child_address = {1'b0, child_sector};
-  wire        child_held = |(write_held_valid & {write_held_addr[52 +: 26] == child_address,
-                                                 write_held_addr[26 +: 26] == child_address,
-                                                 write_held_addr[0 +: 26] == child_address});
-  assign read_held = job_child ? child_held : entry_held[entry];
 
   assign write_request_valid = go & need_write;
   assign write_request_key = key;

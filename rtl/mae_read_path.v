@@ -16,7 +16,6 @@ module mae_read_path (
   input  wire [1:0]   issue_kind,
   input  wire [5:0]   issue_tag,
   input  wire [24:0]  issue_sector,
-  input  wire         issue_held,
   input  wire [2:0]   issue_key,
   input  wire [69:0]  issue_counter,
   input  wire [2:0]   issue_slot,
@@ -176,11 +175,15 @@ module mae_read_path (
   // stage, since that write may already be answered and the memory
   // controller orders a read only behind the writes that it has taken. Each
   // queue entry registers whether the writes that the stage held or took in
-  // the cycle before include one of its sector; a read therefore leaves in
-  // the third cycle after its write has transferred. A read enters the queue
-  // with issue_held from the dispatch, formed the same way. No write of a
-  // sector enters the stage while a read of it holds its hazard entry, and
-  // the write that released the entry before the read had entered by then.
+  // the cycle before include one of its sector, from its own registered
+  // sector, so that no compare lies on the issue path or behind the
+  // dispatch's selection of the sector. A read enters the queue held if the
+  // stage held or took any write in the cycle before, and is judged by its
+  // sector from the next cycle on. A read behind a write of its sector
+  // therefore leaves in the third cycle after the write has transferred. No
+  // write of a sector enters the stage while a read of it holds its hazard
+  // entry, and the write that released the entry before the read had entered
+  // the stage by the time the read reaches the queue.
   wire [1:0]  queue_held;
 
   generate
@@ -195,7 +198,7 @@ module mae_read_path (
         if (reset) begin
           held_q <= 1'b0;
         end else if (issue_push & (queue_tail[0] == q)) begin
-          held_q <= issue_held;
+          held_q <= |write_held_valid;
         end else begin
           held_q <= held;
         end

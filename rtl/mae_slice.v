@@ -776,7 +776,6 @@ module mae_slice #(
   wire [1:0]   issue_kind;
   wire [5:0]   issue_tag;
   wire [24:0]  issue_sector;
-  wire         issue_held;
   wire [2:0]   issue_key;
   wire [69:0]  issue_counter;
   wire [2:0]   issue_slot;
@@ -799,8 +798,6 @@ module mae_slice #(
   wire [1:0]   dispatch_response_status;
 
   mae_lookup_dispatch u_dispatch (
-    .clk                   (clk),
-    .reset                 (reset),
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result_tag            (result_tag),
@@ -833,9 +830,6 @@ module mae_slice #(
     .read_key              (issue_key),
     .read_counter          (issue_counter),
     .read_slot             (issue_slot),
-    .read_held             (issue_held),
-    .write_held_valid      (wreq_held_valid),
-    .write_held_addr       (wreq_held_addr),
     .write_request_valid   (write_request_valid),
     .write_request_ready   (write_request_ready),
     .write_request_key     (write_request_key),
@@ -1024,7 +1018,6 @@ module mae_slice #(
     .issue_kind             (issue_kind),
     .issue_tag              (issue_tag),
     .issue_sector           (issue_sector),
-    .issue_held             (issue_held),
     .issue_key              (issue_key),
     .issue_counter          (issue_counter),
     .issue_slot             (issue_slot),
