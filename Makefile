@@ -91,7 +91,7 @@ check-early-top: top-place
 
 # every level from a clean build through the sign-off command and the project's own checks;
 # runs outside the landing checks. Each step runs even when an earlier one failed.
-SIGNOFF_STEPS := slice-all slice-views signoff-slice top-clean top-gds check-bumps check-bumps-case signoff-top \
+SIGNOFF_STEPS := slice-all slice-views signoff-slice top-clean top-gds check-bumps check-bumps-case top-views top-handoff signoff-top \
 	check-routed-slice check-routed-top check-own check-own-cases equiv-slice equiv-top equiv-case \
 	check-scan check-scan-case check-four-state check-four-state-case flat-timing-SS flat-timing-FF
 

@@ -106,6 +106,47 @@ $(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.odb $(TOP_SLICE_GDS) flow/tupiza_
 		-rd slice=$(TOP_SLICE_GDS) -rd empty='fakeram.*' -rd design=tupiza_mae \
 		-rd routed=$(TOP_BUILD)/8_final.def -rd out=$@ -r flow/tupiza_mae/gds.py > $(TOP_BUILD)/8_final.gds.log 2>&1
 
+# Hand-off views of the routed top, one corner a session, from the constraints without a
+# driving cell and the slices' views of that corner; the abstract comes with the slow
+# corner's.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_LIBS_TT := $(foreach vt,$(TOP_VT),$(call cell_libs,$(vt),TT))
+TOP_SLICE_LIBS_TT ?= $(wildcard $(TOP_SLICE_VIEWS)/mae_slice_TT.lib)
+TOP_VIEW_LIBS_SS = $(TOP_LIBS)
+TOP_VIEW_LIBS_TT = $(TOP_LIBS_TT)
+TOP_VIEW_LIBS_FF = $(TOP_LIBS_FF)
+TOP_VIEW_SLICE_LIBS_SS = $(TOP_SLICE_LIBS)
+TOP_VIEW_SLICE_LIBS_TT = $(TOP_SLICE_LIBS_TT)
+TOP_VIEW_SLICE_LIBS_FF = $(TOP_SLICE_LIBS_FF)
+TOP_VIEW_ENV = $(TOP_ENV) PORT_DRIVERS=0 START=$(TOP_BUILD)/8_final.odb SPEF=$(TOP_BUILD)/8_final.spef \
+	VIEWS=$(TOP_VIEWS)
+
+$(TOP_VIEWS)/tupiza_mae_SS.lib $(TOP_VIEWS)/tupiza_mae_TT.lib $(TOP_VIEWS)/tupiza_mae_FF.lib: \
+$(TOP_VIEWS)/tupiza_mae_%.lib: $(TOP_BUILD)/8_final.odb flow/tupiza_mae/views.tcl flow/tupiza_mae/setup.tcl
+	@test -n "$(TOP_VIEW_SLICE_LIBS_$*)" || { echo "FAIL no $* view of the slice in $(TOP_SLICE_VIEWS)"; exit 1; }
+	$(TOP_VIEW_ENV) VIEW_CORNER=$* LIBS="$(TOP_VIEW_LIBS_$*)" SLICE_LIBS="$(TOP_VIEW_SLICE_LIBS_$*)" \
+		$(call pnr,flow/tupiza_mae/views.tcl,$(TOP_BUILD)/views_$*.log)
+$(TOP_VIEWS)/tupiza_mae.lef: $(TOP_VIEWS)/tupiza_mae_SS.lib
+
+# The set that chip integration takes, each file with its size; the top's netlist and
+# parasitics need the slice's for flat timing. The list is written again at every call, and
+# a missing or empty file fails.
+TOP_HANDOFF = GDS:$(TOP_BUILD)/8_final.gds LEF:$(TOP_VIEWS)/tupiza_mae.lef \
+	$(foreach corner,SS TT FF,Liberty:$(TOP_VIEWS)/tupiza_mae_$(corner).lib) \
+	netlist:$(TOP_BUILD)/8_final.v SPEF:$(TOP_BUILD)/8_final.spef \
+	netlist:$(SLICE_BUILD)/6_final.v SPEF:$(SLICE_BUILD)/6_final.spef \
+	SDC:constraints/tupiza_mae.func.sdc SDC:constraints/tupiza_mae.shift.sdc
+
+top-handoff: $(TOP_BUILD)/8_final.gds $(foreach corner,SS TT FF,$(TOP_VIEWS)/tupiza_mae_$(corner).lib)
+	@rm -f $(TOP_VIEWS)/handoff.txt
+	@for entry in $(TOP_HANDOFF); do \
+	  kind=$${entry%%:*}; file=$${entry#*:}; \
+	  test -s $$file || { echo "FAIL no $$kind file $$file" >&2; exit 1; }; \
+	  printf '%-8s %12d  %s\n' $$kind $$(stat -c %s $$file) $$file; \
+	done > $(TOP_VIEWS)/handoff.part
+	@mv $(TOP_VIEWS)/handoff.part $(TOP_VIEWS)/handoff.txt
+	@cat $(TOP_VIEWS)/handoff.txt
+
 # bump feed points for the sign-off configuration, written from the mesh
 flow/tupiza_mae/bump_sources.toml: $(TOP_BUILD)/2_power.odb flow/tupiza_mae/bump_sources.tcl
 	$(TOP_ENV) SOURCES=$@ $(call pnr,flow/tupiza_mae/bump_sources.tcl,$(TOP_BUILD)/bump_sources.log)
@@ -123,7 +164,7 @@ runs/tupiza_mae_routed.png: $(TOP_BUILD)/8_final.odb flow/tupiza_mae/picture.tcl
 	convert $(TOP_BUILD)/8_final.png -colors 64 $@
 
 .PHONY: top-synth top-slice-lef top-floorplan top-power top-pins top-place top-cts top-groute top-route top-final \
-	top-gds top-bumps top-picture top-picture-routed
+	top-gds top-views top-handoff top-bumps top-picture top-picture-routed
 top-synth: $(TOP_BUILD)/synth.v
 top-slice-lef: $(TOP_SLICE_LEF)
 top-floorplan: $(TOP_BUILD)/1_floorplan.odb
@@ -135,6 +176,7 @@ top-groute: $(TOP_BUILD)/6_groute.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-final: $(TOP_BUILD)/8_final.odb
 top-gds: $(TOP_BUILD)/8_final.gds
+top-views: $(foreach corner,SS TT FF,$(TOP_VIEWS)/tupiza_mae_$(corner).lib) $(TOP_VIEWS)/tupiza_mae.lef
 top-bumps: flow/tupiza_mae/bump_sources.toml
 top-picture: runs/tupiza_mae_placed.png
 top-picture-routed: runs/tupiza_mae_routed.png
