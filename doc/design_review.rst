@@ -302,11 +302,11 @@ the run that would show them.
      - Proposed: a grant names its port and takes the oldest ungranted
        response to that port, which keeps the order within each port.
        Not made yet.
-     - ``test=review3`` on the RTL of commit 1bf0292: fail, against 996
+     - ``test=review3`` on the RTL of commit 4847d41: fail, against 996
        sectors per 1,000 cycles. One slice alone, each port over sectors of
-       its own: 454 fed from two ports (``t3_one_slice_two_ports``) and 425
+       its own: 451 fed from two ports (``t3_one_slice_two_ports``) and 399
        from six (``t3_one_slice_six_ports``). All six slices loaded at once:
-       538 each fed from two ports (``t3_two_ports``) and 404 each fed from
+       478 each fed from two ports (``t3_two_ports``) and 410 each fed from
        all six (``t3_six_ports``).
    * - T4
      - The completeness rule looks at one response only

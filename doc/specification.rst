@@ -755,11 +755,11 @@ stream of full writes alone (``test=streams``).
 
 The figure holds for a slice fed from its own port. Fed from several ports, a
 slice completes fewer, since each change of response port costs a cycle (the
-design review document, case T3). On the RTL of commit 1bf0292 the testbench
+design review document, case T3). On the RTL of commit 4847d41 the testbench
 (``test=review3``) measures, in the same workload: one slice alone, each port
-over sectors of its own, 454 sectors per 1,000 cycles fed from two ports and
-425 fed from six; all six slices loaded at once, 538 each fed from two ports
-and 404 each fed from all six. These miss the goal of 996.
+over sectors of its own, 451 sectors per 1,000 cycles fed from two ports and
+399 fed from six; all six slices loaded at once, 478 each fed from two ports
+and 410 each fed from all six. These miss the goal of 996.
 
 Per sector the slice needs two lane multiplies, one cipher request, and at
 most one counter SRAM access (the line register absorbs the rest). Every four
