@@ -62,13 +62,11 @@ models are written in functional mode, with ``scan_en`` held at 0, so they
 hold no scan path. The slices' SRAMs have a typical view only, so every arc
 through an SRAM is an estimate.
 
-The views were last written from a build of commit c9a0e65, which is not the
-top of record: laid out on the slice of commit 5753042, placed with the slices
-as black boxes, and routed without the routing stage's repair round (0
-router violations, setup -1,238.8 ps at SS by the flow). Each model took about a minute. The abstract is 2.2 MB and the SS,
-TT and FF models 34.9, 34.2 and 33.9 MB. In them, ``clk`` to
-``l2_0_rsp_valid`` rising takes 1,206.8 ps late at SS (1.44 fF) and 690.4 ps
-early at FF (2.88 fF), with the block's clock tree inside.
+The views of record were written from run T (record top_sixth), the top of
+record, laid out on the slice of record (record slice_repair_sixth), about a
+minute a model. The abstract is 2.2 MB and the SS, TT and FF models 34.3, 33.7
+and 33.5 MB. Neither level meets its timing yet (README, Open items), so the
+models give the block as it stands.
 
 The netlist and SPEF of the top hold the slices as instances. A flat timing
 run reads the slice's netlist and SPEF for each of the six instances
@@ -120,18 +118,19 @@ the power grid by ``make top-bumps``, and ``make check-bumps`` (run by
 grid.
 
 The static drop budget of 3% is shared out as 1% to the slices and 2% to the
-top. At the sustained workload
-the top of record (run R, record top_grid_fifth) draws 1,078.3 mW and drops
-2.29% on ``VDD`` and 2.52% on ``VSS``, over the top's share (README, Open
-items).
+top. At the sustained workload run R (record top_grid_fifth), the top before
+the top of record on the same grid, draws 1,078.3 mW and drops 2.29% on
+``VDD`` and 2.52% on ``VSS``, over the top's share (README, Open items); the
+drop of run T was not computed.
 
 Clock and reset
 ---------------
 
 ``clk`` is the block's only clock, at 740 ps in functional mode and 10 ns in
 scan shift. It drives a tree inside the block that reaches the slices' clock
-pins and the top's registers. In the top of record (run R) the top's
-registers are clocked 1,069.2 to 1,137.8 ps after ``clk`` at SS. The Liberty models hold
+pins and the top's registers. In the top of record (run T) the top's
+registers are clocked 1,001.3 to 1,076.5 ps after ``clk`` at SS by the flow.
+The Liberty models hold
 that insertion in their arcs, so the chip's tree drives the ``clk`` pin and
 balances nothing inside the block.
 
@@ -250,15 +249,16 @@ Open items
 The block is not signed off. The README's section Open items lists every
 miss with its figure and run; those that bear on integration are:
 
-- Setup. The top of record (run R, record top_grid_fifth) misses functional
-  setup by 682.5 ps at SS at sign-off, on the crossbar's crossings, so the
-  block does not yet run at 740 ps. The Liberty models give the routed top as
-  it stands and will change when the crossings close.
-- Hold, recovery and the memory-link outputs. On the same top, hold misses
-  on L2 inputs into the ports' entries (-15.3 ps at FF), recovery on the
-  reset into the synchronizer's copies (-309.9 ps at SS), and the slices'
-  memory-link outputs reach the south pins late (-167.7 ps at SS).
-- Static drop. 2.29% on ``VDD`` and 2.52% on ``VSS`` on the same top, against
-  the top's 2%, at the bumps of ``bump_sources.toml``.
-- Views. They have not been written from the top of record, and there is no
-  Liberty model of scan shift. Arcs through the slices' SRAMs are estimates.
+- Setup. The top of record (run T, record top_sixth) misses functional
+  setup by 655.3 ps at SS at sign-off, on the crossbar's crossings, and its
+  slices by 21.5 ps on their port paths, so the block does not yet run at
+  740 ps. The Liberty models give the routed top as it stands and will change
+  when these close.
+- Hold, recovery and outputs. On the same top, hold misses at FF on the
+  memory inputs into the slices (-12.1 ps), recovery on the reset into the
+  synchronizer's copies for the L2 ready gates (-225.9 ps at SS), and the
+  L2 ready outputs miss their budget (-189.0 ps at SS).
+- Static drop. 2.29% on ``VDD`` and 2.52% on ``VSS`` on run R, against the
+  top's 2%, at the bumps of ``bump_sources.toml``; not computed on run T.
+- Views. There is no Liberty model of scan shift, and arcs through the
+  slices' SRAMs are estimates.
