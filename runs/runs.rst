@@ -339,3 +339,23 @@ record beside this table.
      - -
      - 0
      - 778 pin buffers, 5 tie cells added
+   * - slice_repair_sixth
+     - 4847d41 (build m)
+     - mae_slice
+     - pin stage (final) and GDS
+     - -41.0 (placed -5.0); sign-off -21.5
+     - -0.4
+     - 21.3 (FF)
+     - 3 tracks, 3 edges short (global route)
+     - 0
+     - 161,104 cells, 27,866 um2
+   * - top_sixth
+     - c5953b8 (run T, on build m)
+     - tupiza_mae
+     - final stage, GDS and hand-off views
+     - -696.1 (placed -288.7, global route -549.1); sign-off -655.3
+     - -7,045
+     - 11.3 (SS), -3.2 (FF)
+     - 2,252 tracks, 0 edges short
+     - 0
+     - 987.6 x 611.3 um die, 199,571 cells
