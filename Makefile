@@ -43,23 +43,11 @@ ROUTED_CHECKS := macros,grid,routing,slack
 # whole run.
 TOP_ROUTED_CHECKS := macros,grid,slack
 
-# checks of every landing
-# Each step runs even when an earlier one failed, and the last line counts them.
-TEST_STEPS := check-rtl-top check-rtl-slice slice-gds slice-views check-routed-slice check-routed-top check-router-top check-router-case check-early-slice check-early-top \
-	check-floorplan check-floorplan-case equiv-slice equiv-top equiv-case check-scan check-scan-case \
-	check-four-state check-four-state-case
-
-.PHONY: test $(TEST_STEPS)
+# checks of every landing, in two lanes (tests/landing.sh)
+.PHONY: test check-rtl-top check-rtl-slice check-routed-slice check-routed-top check-router-top check-router-case \
+	check-early-slice check-early-top
 test:
-	@passed=0; failed=0; failures=""; \
-	for step in $(TEST_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	tests/landing.sh
 
 check-rtl-top:
 	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only $(RTL_CHECKS) --out build/signoff/tupiza_mae.rtl
