@@ -188,7 +188,7 @@ CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_MACRO_LEF) $(TOP_SL
 
 .PHONY: check-floorplan
 check-floorplan:
-	$(CHECK_ENV) $(PNR) tests/check_floorplan.tcl
+	$(CHECK_ENV) PENDING=tb/pending $(PNR) tests/check_floorplan.tcl
 
 # The check must refuse a flow that routes the top above M7.
 .PHONY: check-floorplan-case

@@ -2,10 +2,31 @@
 
 set failures 0
 set passes 0
+set open 0
+
+# Open items of these checks stand in the pending list under their own name (a key without a
+# colon). A failing case judges a damaged layout, so it reads none.
+set pending [dict create]
+if {[info exists ::env(PENDING)] && $::env(PENDING) ne "" && !([info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne "")} {
+    set file [open $::env(PENDING)]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^([^\s:#]+)\s+(.*)$} $line -> key reason]} {
+            dict set pending $key $reason
+        }
+    }
+    close $file
+}
 proc check {name ok detail} {
-    if {$ok} {
+    set listed [dict exists $::pending $name]
+    if {$ok && $listed} {
+        puts "FAIL $name: $detail; nothing fails under its pending row: remove the row"
+        incr ::failures
+    } elseif {$ok} {
         puts "PASS $name: $detail"
         incr ::passes
+    } elseif {$listed} {
+        puts "OPEN $name: $detail \[pending: [dict get $::pending $name]\]"
+        incr ::open
     } else {
         puts "FAIL $name: $detail"
         incr ::failures
@@ -15,7 +36,7 @@ proc note {text} {
     puts "note: $text"
 }
 proc finish {} {
-    puts "$::passes passed, $::failures failed"
+    puts "$::passes passed, $::open open, $::failures failed"
     exit [expr {$::failures > 0}]
 }
 proc need_file {name path} {

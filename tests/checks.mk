@@ -25,12 +25,12 @@ CHECK_FINAL_ENV = CHECK_LEFS="$(CHECK_LEF_LIST)" STAGE=final \
 # Runs a check with its log under CHECKS_BUILD and prints its verdicts.
 # $(call own_check,ENV,SCRIPT,LOG)
 own_check = mkdir -p $(CHECKS_BUILD) && set -o pipefail && \
-	$(1) $(PNR) $(2) 2>&1 | tee $(CHECKS_BUILD)/$(3) | grep -E '^(PASS|FAIL|note)|passed'
+	$(1) $(PNR) $(2) 2>&1 | tee $(CHECKS_BUILD)/$(3) | grep -E '^(PASS|OPEN|FAIL|note)|passed'
 
 # floorplan, pin, flavour and scan targets of the routed layouts
 .PHONY: check-layout-final
 check-layout-final:
-	@$(call own_check,$(CHECK_FINAL_ENV),tests/check_floorplan.tcl,layout_final.log)
+	@$(call own_check,$(CHECK_FINAL_ENV) PENDING=tb/pending,tests/check_floorplan.tcl,layout_final.log)
 
 # Clock insertion and skew of each level at the slow and fast corners, then across the
 # levels at the top, from the slice's figures of the same corner
@@ -84,7 +84,7 @@ floorplan_case = $(call case_check,$(1),$(CHECK_ENV),tests/check_floorplan.tcl,$
 final_case = $(call case_check,$(1),$(CHECK_FINAL_ENV),tests/check_floorplan.tcl,$(2))
 case_log = $(CHECKS_BUILD)/case_$(1).log
 
-.PHONY: check-case-slvt check-case-utilization check-case-outline check-case-channels \
+.PHONY: check-case-slvt check-case-utilization check-case-pending-stale check-case-outline check-case-channels \
 	check-case-keepout-cell check-case-keepout-wires check-case-keepout-rows check-case-pins-slice-side \
 	check-case-pins-slice-order check-case-pins-top-channel check-case-pins-top-clock check-case-layers-slice \
 	check-case-clocks-slice check-case-clocks-levels
@@ -94,6 +94,12 @@ check-case-slvt:
 	@grep '^FAIL slvt/block:' $(call case_log,slvt_over)
 check-case-utilization:
 	@$(call floorplan_case,utilization_grown_netlist,^FAIL slice/utilization:)
+
+# A pending row under which nothing fails must fail too: here one for the slice's outline.
+check-case-pending-stale:
+	@mkdir -p $(CHECKS_BUILD)
+	@! $(CHECK_ENV) PENDING=tests/cases/pending_stale $(PNR) tests/check_floorplan.tcl > $(call case_log,pending_stale) 2>&1
+	@grep '^FAIL slice/outline: .*remove the row' $(call case_log,pending_stale)
 check-case-outline:
 	@$(call floorplan_case,outline_moved_sram,^FAIL slice/outline: .*with 1 SRAMs placed elsewhere .u_merge)
 check-case-channels:
@@ -121,7 +127,7 @@ check-case-clocks-slice:
 check-case-clocks-levels: check-clocks-slice-SS
 	@$(call case_check,clocks_top_late_slice,$(call top_clock_env,SS) FIGURES=$(CHECKS_BUILD)/case_clocks.txt,tests/check_clocks.tcl,^FAIL clocks/top_SS.*/levels: .*worst at u_slice3;)
 
-CHECK_OWN_CASES := check-floorplan-case check-case-slvt check-case-utilization check-case-outline check-case-channels \
+CHECK_OWN_CASES := check-floorplan-case check-case-slvt check-case-utilization check-case-pending-stale check-case-outline check-case-channels \
 	check-case-keepout-cell check-case-keepout-wires check-case-keepout-rows check-case-pins-slice-side \
 	check-case-pins-slice-order check-case-pins-top-channel check-case-pins-top-clock check-case-layers-slice \
 	check-case-clocks-slice check-case-clocks-levels
