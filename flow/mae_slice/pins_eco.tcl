@@ -299,6 +299,60 @@ proc buffer_slow_outputs {label} {
 buffer_slow_outputs "first buffers"
 output_slews "buffers placed"
 
+# Input landing wires
+# The registers that land cph_rsp_pad stand up to 260 um from their pins on the north edge,
+# so each path's last wire, after the repairs' buffers near the pin, ran over 100 um and
+# reached the register with 270 ps of slew, which cost 90 ps of wire and 75 ps of setup
+# time (-21.5 ps at sign-off on build m). Every input path under the setup margin gets
+# repeaters evenly spaced on its longest wire, one for each 50 um begun beyond the first.
+set input_span 50
+proc repeat_slow_inputs {label} {
+    global block dbu input_span setup_margin
+    set inputs [lsearch -all -inline -not [lmap port [all_inputs] { get_full_name $port }] clk]
+    set wires [dict create]
+    foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -slack_max $setup_margin \
+            -group_path_count 200 -endpoint_path_count 1] {
+        set longest 0.0
+        set longest_pin ""
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            if {[get_property $pin direction] ne "input" || ![regexp {^(.*)/([^/]+)$} $name -> inst_name term_name]} continue
+            set load [[$block findInst $inst_name] findITerm $term_name]
+            set driver [[$load getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [$driver getAvgXY] ok driver_x driver_y
+            lassign [$load getAvgXY] ok load_x load_y
+            set length [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]
+            if {$length > $longest} {
+                set longest $length
+                set longest_pin $name
+            }
+        }
+        if {$longest > $input_span} {
+            dict set wires $longest_pin $longest
+        }
+    }
+    set repeaters 0
+    dict for {pin length} $wires {
+        regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+        set load [[$block findInst $inst_name] findITerm $term_name]
+        set driver [[$load getNet] getFirstOutput]
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        lassign [$load getAvgXY] ok load_x load_y
+        set count [expr {int(ceil($length / $input_span)) - 1}]
+        for {set step $count} {$step >= 1} {incr step -1} {
+            set x [expr {($driver_x + ($load_x - $driver_x) * $step / ($count + 1.0)) / $dbu}]
+            set y [expr {($driver_y + ($load_y - $driver_y) * $step / ($count + 1.0)) / $dbu}]
+            set target [format %s/%s [[$load getInst] getName] [[$load getMTerm] getName]]
+            set repeater [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $target] -location [list $x $y] \
+                -buffer_name input_repeater -net_name input_net]
+            set load [[$block findInst [get_full_name $repeater]] findITerm A]
+            incr repeaters
+        }
+    }
+    puts "pins: $label: [dict size $wires] input paths under the setup margin with a wire over $input_span um, $repeaters repeaters on them"
+}
+
 # repair
 # The long wires now end at a buffer input, where the cells' slew limit holds, and each
 # output path has one cell more. Hold is repaired back to what the final database had, or
@@ -327,6 +381,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
         open_round
         buffer_slow_outputs "round $round"
     }
+    repeat_slow_inputs "round $round"
+    legalize $cells_before
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
