@@ -130,6 +130,50 @@ proc master_width {name} {
     expr {[[[ord::get_db] findMaster $name] getWidth] / double($dbu)}
 }
 
+# Clock gates
+# The wide clock gates (ICGx2p67DC to ICGx8DC) need 89 ps of setup at their enable at SS,
+# against 39 ps for ICGx1 to ICGx5, and mc_wreq_ready reaches the gates of the mc_wreq stage
+# through six cells after its 350 ps budget. Each gate whose enable misses the setup margin
+# tries the narrower gates of the slow and standard thresholds, and keeps the one that gains
+# most at its enable where the worst setup and hold of the slice do not fall.
+set gate_cells {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+proc resize_slow_gates {label} {
+    global gate_cells setup_margin
+    set gates {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        set name [get_full_name $pin]
+        if {![regexp {^(.*)/ENA$} $name -> inst_name]} continue
+        if {[lsearch -exact $gates $inst_name] < 0} { lappend gates $inst_name }
+    }
+    set resized 0
+    foreach inst_name $gates {
+        set cell [get_cells $inst_name]
+        set original [get_property [get_property $cell liberty_cell] name]
+        if {![string match ICG* $original]} continue
+        set enable [get_pins $inst_name/ENA]
+        set best $original
+        set best_slack [get_property $enable slack_max]
+        set setup_floor [expr {min([sta::worst_slack -max], $best_slack)}]
+        set hold_floor [sta::worst_slack -min]
+        foreach candidate $gate_cells {
+            if {$candidate eq $original} continue
+            replace_cell $cell $candidate
+            set slack [get_property $enable slack_max]
+            if {$slack > $best_slack + 1.0 && [sta::worst_slack -max] >= $setup_floor && [sta::worst_slack -min] >= $hold_floor} {
+                set best $candidate
+                set best_slack $slack
+            }
+        }
+        replace_cell $cell $best
+        if {$best ne $original} {
+            incr resized
+            puts [format "pins: %s: %s from %s to %s, %.1f ps at its enable" $label $inst_name $original $best $best_slack]
+        }
+    }
+    puts "pins: $label: [llength $gates] clock gates under the setup margin, $resized resized"
+}
+
 # Constant outputs
 # Synthesis left the constant outputs on one tie net for each value, drawn through the slice
 # from one tie cell, so the nets that the top gives these outputs are shorted in the slice's
@@ -304,10 +348,14 @@ output_slews "buffers placed"
 # so each path's last wire, after the repairs' buffers near the pin, ran over 100 um and
 # reached the register with 270 ps of slew, which cost 90 ps of wire and 75 ps of setup
 # time (-21.5 ps at sign-off on build m). Every input path under the setup margin gets
-# repeaters evenly spaced on its longest wire, one for each 50 um begun beyond the first.
+# repeaters evenly spaced on its longest wire, one for each 50 um begun beyond the first,
+# where that wire reaches its load with over 100 ps of slew at SS. Without the slew bar a
+# repeater also went on a 60 um wire from an AND2x4 into a clock gate's enable, which had
+# 16 ps of slew there, and cost that path 13 ps (build p).
 set input_span 50
+set input_slew 100
 proc repeat_slow_inputs {label} {
-    global block dbu input_span setup_margin
+    global block dbu input_span input_slew setup_margin
     set inputs [lsearch -all -inline -not [lmap port [all_inputs] { get_full_name $port }] clk]
     set wires [dict create]
     foreach path_end [find_timing_paths -from [get_ports $inputs] -path_delay max -slack_max $setup_margin \
@@ -328,7 +376,7 @@ proc repeat_slow_inputs {label} {
                 set longest_pin $name
             }
         }
-        if {$longest > $input_span} {
+        if {$longest > $input_span && [get_property [get_pins $longest_pin] slew_max] > $input_slew} {
             dict set wires $longest_pin $longest
         }
     }
@@ -350,7 +398,7 @@ proc repeat_slow_inputs {label} {
             incr repeaters
         }
     }
-    puts "pins: $label: [dict size $wires] input paths under the setup margin with a wire over $input_span um, $repeaters repeaters on them"
+    puts "pins: $label: [dict size $wires] input paths under the setup margin with a wire over $input_span um and $input_slew ps, $repeaters repeaters on them"
 }
 
 # repair
@@ -383,6 +431,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     repeat_slow_inputs "round $round"
     legalize $cells_before
+    resize_slow_gates "round $round"
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]
