@@ -359,3 +359,23 @@ record beside this table.
      - 2,252 tracks, 0 edges short
      - 0
      - 987.6 x 611.3 um die, 199,571 cells
+   * - slice_pins_seventh
+     - 44ac571 (build p)
+     - mae_slice
+     - pin stage with input repeaters (final) and GDS
+     - -21.0; sign-off -12.3
+     - -0.4
+     - 18.5 (FF, sign-off)
+     - -
+     - 0
+     - 161,160 cells, 27,872 um2
+   * - slice_pins_seventh
+     - b3c49ca (build q)
+     - mae_slice
+     - pin stage with input repeaters and clock gates (final), GDS and views
+     - -5.1; sign-off +2.8
+     - -0.0
+     - 19.4 (FF, sign-off)
+     - -
+     - 0
+     - 161,146 cells, 27,871 um2
