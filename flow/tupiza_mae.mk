@@ -193,5 +193,6 @@ check-floorplan:
 # The check must refuse a flow that routes the top above M7.
 .PHONY: check-floorplan-case
 check-floorplan-case:
+	mkdir -p $(TOP_BUILD)
 	! $(CHECK_ENV) TOP_FLOW=tests/cases/check_floorplan_top_m8 $(PNR) tests/check_floorplan.tcl > $(TOP_BUILD)/check_case.log 2>&1
 	grep "^FAIL layers/top_flow" $(TOP_BUILD)/check_case.log

@@ -14,9 +14,9 @@ rm -rf $out
 mkdir -p $out
 
 LAYOUT_LANE="slice-gds slice-views top-place top-gds check-router-top check-routed-top"
-CHECK_LANE="check-rtl-slice check-rtl-top check-router-case check-floorplan-case check-four-state \
-check-four-state-case after:slice-gds check-routed-slice check-early-slice equiv-slice check-scan-case \
-after:top-place check-early-top check-floorplan after:top-gds equiv-top equiv-case check-scan"
+CHECK_LANE="check-rtl-slice check-rtl-top check-router-case check-four-state check-four-state-case \
+after:slice-gds check-routed-slice check-early-slice equiv-slice check-scan-case \
+after:top-place check-early-top check-floorplan check-floorplan-case after:top-gds equiv-top equiv-case check-scan"
 
 stamp() { date -u +%H:%M:%S; }
 
