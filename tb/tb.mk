@@ -1,7 +1,8 @@
 # Testbench of tupiza_mae: every run in Verilator and in the four-state simulator
 
 TB_DIR := build/tb
-TB_RTL = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard models/*.v)) tb/ICGx1_ASAP7_75t_R.v
+TB_RTL_DIR := rtl
+TB_RTL = $(sort $(wildcard $(TB_RTL_DIR)/*.v)) $(sort $(wildcard models/*.v)) tb/ICGx1_ASAP7_75t_R.v
 TB_FILES := tb/mae_tb_pkg.sv tb/mae_tb_memory.sv tb/mae_tb_cipher.sv tb/mae_tb_port.sv \
             tb/tupiza_mae_tb.sv
 TB_PERIOD := 0.740
