@@ -11,6 +11,7 @@ include flow/tupiza_mae.mk
 include tests/checks.mk
 include tests/equiv.mk
 include tests/netlist.mk
+include tests/mutants/mutants.mk
 
 LEVELS := mae_slice tupiza_mae
 
@@ -19,6 +20,7 @@ help:
 	@echo "make test       checks of every landing (the test command)"
 	@echo "make bench      the testbench on the RTL"
 	@echo "make model      the protocol models (not part of make test)"
+	@echo "make mutant-proofs  proofs that the top's surviving mutants change no output"
 	@echo "make place      both levels through placement"
 	@echo "make route      both levels through routing and GDS"
 	@echo "make signoff    every level from a clean build to sign-off"
