@@ -379,3 +379,23 @@ record beside this table.
      - -
      - 0
      - 161,146 cells, 27,871 um2
+   * - top_eighth
+     - ba79fa4 (run U, on build q)
+     - tupiza_mae
+     - final stage, GDS and hand-off views
+     - -663.7 (placed -249.3, global route -518.9); sign-off -625.2
+     - -6,601
+     - -28.9 (SS), -31.8 (FF); sign-off -27.1 (SS), -26.3 (FF)
+     - 3,636 tracks, 0 edges short
+     - 0
+     - 987.6 x 611.3 um die, 198,839 cells
+   * - slice_signoff_eighth
+     - b3c49ca (build q), whole run on c59dc12
+     - mae_slice
+     - whole sign-off run: SIGNOFF OPEN, 26 checks pass, the RTL register check open on its tool row
+     - sign-off +2.8
+     - -
+     - 19.4 (FF, sign-off)
+     - -
+     - 0
+     - 27,873.6 um2 of cells, 147.23 mW, drop 0.76%
