@@ -62,10 +62,10 @@ models are written in functional mode, with ``scan_en`` held at 0, so they
 hold no scan path. The slices' SRAMs have a typical view only, so every arc
 through an SRAM is an estimate.
 
-The views of record were written from run T (record top_sixth), the top of
-record, laid out on the slice of record (record slice_repair_sixth), about a
-minute a model. The abstract is 2.2 MB and the SS, TT and FF models 34.3, 33.7
-and 33.5 MB. Neither level meets its timing yet (README, Open items), so the
+The views of record were written from run U (record top_eighth), the top of
+record, laid out on the slice of record (build q, record slice_pins_seventh),
+about a minute a model. The abstract is 2.2 MB and the SS, TT and FF models
+34.4, 33.9 and 33.6 MB. Neither level meets its timing yet (README, Open items), so the
 models give the block as it stands.
 
 The netlist and SPEF of the top hold the slices as instances. A flat timing
@@ -121,15 +121,15 @@ The static drop budget of 3% is shared out as 1% to the slices and 2% to the
 top. At the sustained workload run R (record top_grid_fifth), the top before
 the top of record on the same grid, draws 1,078.3 mW and drops 2.29% on
 ``VDD`` and 2.52% on ``VSS``, over the top's share (README, Open items); the
-drop of run T was not computed.
+drop of runs T and U was not computed.
 
 Clock and reset
 ---------------
 
 ``clk`` is the block's only clock, at 740 ps in functional mode and 10 ns in
 scan shift. It drives a tree inside the block that reaches the slices' clock
-pins and the top's registers. In the top of record (run T) the top's
-registers are clocked 1,001.3 to 1,076.5 ps after ``clk`` at SS by the flow.
+pins and the top's registers. In the top of record (run U) the top's
+registers are clocked 1,022.4 to 1,097.8 ps after ``clk`` at SS by the flow.
 The Liberty models hold
 that insertion in their arcs, so the chip's tree drives the ``clk`` pin and
 balances nothing inside the block.
@@ -249,16 +249,19 @@ Open items
 The block is not signed off. The README's section Open items lists every
 miss with its figure and run; those that bear on integration are:
 
-- Setup. The top of record (run T, record top_sixth) misses functional
-  setup by 655.3 ps at SS at sign-off, on the crossbar's crossings, and its
-  slices by 21.5 ps on their port paths, so the block does not yet run at
-  740 ps. The Liberty models give the routed top as it stands and will change
+- Setup. The top of record (run U, record top_eighth) misses functional
+  setup by 625.2 ps at SS at sign-off, on the crossbar's crossings, so the
+  block does not yet run at 740 ps; the slice of record meets setup (+2.8 ps
+  at SS). The Liberty models give the routed top as it stands and will change
   when these close.
 - Hold, recovery and outputs. On the same top, hold misses at FF on the
-  memory inputs into the slices (-12.1 ps), recovery on the reset into the
-  synchronizer's copies for the L2 ready gates (-225.9 ps at SS), and the
-  L2 ready outputs miss their budget (-189.0 ps at SS).
+  memory inputs into the slices (-26.3 ps) and at SS and TT on one L2 input
+  (-27.1 ps), recovery on the reset into the synchronizer's copies for the L2
+  ready gates (-132.0 ps at SS), and outputs miss their budget (-181.3 ps at
+  SS, worst a scan output).
+- Slew. The scan-enable net breaks the 320 ps slew limit at SS at 221 pins
+  (399.4 ps), in both modes.
 - Static drop. 2.29% on ``VDD`` and 2.52% on ``VSS`` on run R, against the
-  top's 2%, at the bumps of ``bump_sources.toml``; not computed on run T.
+  top's 2%, at the bumps of ``bump_sources.toml``; not computed on runs T and U.
 - Views. There is no Liberty model of scan shift, and arcs through the
   slices' SRAMs are estimates.

@@ -113,3 +113,35 @@ level at SS and FF (slice registers 325.5 to 379.2 ps at SS, top registers
 1,022.4 to 1,097.8 ps). The two levels' crossbar registers stand up to
 45.8 ps from their joint mean at SS and 54.8 ps at FF, against 37 ps, so
 those two items fail as on run T (44.7 and 50.3 ps there).
+
+LVS
+---
+
+``signoff run signoff/tupiza_mae.toml -j 1 --only lvs``, folder
+``build/signoff/tupiza_mae.U.lvs``, 49 minutes beside the top's DRC run:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 2923 s
+     note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+     note: traced to their pins, and not checked inside: mae_slice
+
+Power and drop
+--------------
+
+The top's power and drop checks read the slice's whole-run report from
+``build/signoff/mae_slice``. A run of them with the routing and clock
+checks (``tupiza_mae.U.grid``) started before that report existed, and both
+ended in an error on the missing file after 4,235 s; its routing and clock
+checks were stopped unfinished after 100 minutes to free memory for LVS.
+The slice's whole run of build q was copied to that folder once it ended
+(record slice_signoff_eighth), too late for another run of the drop in this
+pass, so the drop of run U is not computed.
+
+DRC
+---
+
+``signoff run signoff/tupiza_mae.toml -j 2 --only drc``, folder
+``build/signoff/tupiza_mae.U.drc``, had not ended when this record was
+written, after 95 minutes; on run R, the same grid, the deck passed in
+97 minutes (record top_grid_fifth).
