@@ -868,9 +868,10 @@ module tupiza_mae_tb;
     $display("FIGURE cycles %0d", cycle);
   endtask
 
-  // read-only and write-only streams, and the workload at longer memory latency
+  // read-only and write-only streams, and the workload at memory latencies 24 and 32
   task automatic test_streams();
     int rate;
+    int least;
     begin_test("case6_streams");
     setup();
     warm(25'h0080000, 900);
@@ -889,6 +890,11 @@ module tupiza_mae_tb;
       end
       measure_stream($sformatf("workload_latency%0d_sectors_per_kcycle", latency), 0, 900, 200,
                      500, 25'h0080000, rate);
+      // stated rates at 24 and 32 cycles
+      least = latency == 24 ? 836 : 694;
+      if (rate < least)
+        fail($sformatf("workload at memory latency %0d at %0d sectors per 1,000 cycles, below %0d",
+                       latency, rate, least));
       end_test($sformatf("workload_latency%0d", latency));
     end
   endtask
