@@ -33,6 +33,7 @@ module mae_counter_cache (
   output wire         result_valid,
   input  wire         result_ready,
   output wire [5:0]   result_tag,
+  output wire [24:0]  result_sector,
   output wire         result_write,
   output wire [63:0]  result_major,
   output wire [5:0]   result_minor,
@@ -180,6 +181,7 @@ module mae_counter_cache (
 
   // result FIFO
   wire [4:0]  result_fifo_tag [0:7];
+  wire [24:0] result_fifo_sector [0:7];
   wire        result_fifo_write [0:7];
   wire [63:0] result_fifo_major [0:7];
   wire [5:0]  result_fifo_minor [0:7];
@@ -190,9 +192,12 @@ module mae_counter_cache (
   reg [3:0]  result_tail;
   // The oldest result waits in an output register, so that the dispatch
   // starts from flops. It is refilled from the FIFO, or straight from the
-  // result of the cycle when the FIFO is empty, which then keeps no copy.
+  // result of the cycle when the FIFO is empty, which then keeps no copy. A
+  // result carries its sector, the address of its hazard entry, so that the
+  // dispatch selects no entry's address.
   reg         out_valid;
   reg  [4:0]  out_tag;
+  reg  [24:0] out_sector;
   reg         out_write;
   reg  [63:0] out_major;
   reg  [5:0]  out_minor;
@@ -204,6 +209,7 @@ module mae_counter_cache (
   wire       result_empty = (result_stored == 4'd0);
   assign result_valid = out_valid;
   assign result_tag = {1'b0, out_tag};
+  assign result_sector = out_sector;
   assign result_write = out_write;
   assign result_major = out_major;
   assign result_minor = out_minor;
@@ -517,6 +523,7 @@ module mae_counter_cache (
   wire walk_result = (state == WALK) & walk_done & (walk_status != 2'd0);
   assign result_load = stage3_done | walk_result;
   wire [4:0]  in_tag = stage3_done ? s3_tag : walk_tag;
+  wire [24:0] in_sector = stage3_done ? {s3_line, s3_child} : walk_sector;
   wire        in_write = stage3_done ? s3_write : queue_write[queue_commit[4:0]];
   wire [63:0] in_major = stage3_done ? stage3_major : 64'd0;
   wire [5:0]  in_minor = stage3_done ? stage3_minor : 6'd0;
@@ -527,6 +534,7 @@ module mae_counter_cache (
   generate
     for (q = 0; q < 8; q = q + 1) begin : g_result
       reg  [4:0]  tag_q;
+      reg  [24:0] sector_q;
       reg         write_q;
       reg  [63:0] major_q;
       reg  [5:0]  minor_q;
@@ -544,6 +552,7 @@ module mae_counter_cache (
 
       always @(posedge entry_clk) begin
         tag_q <= in_tag;
+        sector_q <= in_sector;
         write_q <= in_write;
         major_q <= in_major;
         minor_q <= in_minor;
@@ -553,6 +562,7 @@ module mae_counter_cache (
       end
 
       assign result_fifo_tag[q] = tag_q;
+      assign result_fifo_sector[q] = sector_q;
       assign result_fifo_write[q] = write_q;
       assign result_fifo_major[q] = major_q;
       assign result_fifo_minor[q] = minor_q;
@@ -566,6 +576,7 @@ module mae_counter_cache (
   always @(posedge clk) begin
     if (out_load) begin
       out_tag <= result_empty ? in_tag : result_fifo_tag[result_first];
+      out_sector <= result_empty ? in_sector : result_fifo_sector[result_first];
       out_write <= result_empty ? in_write : result_fifo_write[result_first];
       out_major <= result_empty ? in_major : result_fifo_major[result_first];
       out_minor <= result_empty ? in_minor : result_fifo_minor[result_first];

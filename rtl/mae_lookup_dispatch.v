@@ -10,6 +10,7 @@ module mae_lookup_dispatch (
   input  wire         result_valid,
   output wire         result_ready,
   input  wire [5:0]   result_tag,
+  input  wire [24:0]  result_sector,
   input  wire         result_write,
   input  wire [63:0]  result_major,
   input  wire [5:0]   result_minor,
@@ -28,7 +29,6 @@ module mae_lookup_dispatch (
   input  wire [69:0]  child_new_counter,
 
   // hazard entries
-  input  wire [32*25-1:0] entry_address,
   input  wire [32*3-1:0]  entry_key,
   input  wire [32*3-1:0]  entry_port,
   input  wire [32*8-1:0]  entry_id,
@@ -91,7 +91,7 @@ module mae_lookup_dispatch (
   wire        job_valid = child_valid | result_valid;
   wire [4:0]  entry = result_tag[4:0];
   wire [5:0]  tag = job_child ? child_tag : result_tag;
-  wire [24:0] sector = job_child ? child_sector : entry_address[25*entry +: 25];
+  wire [24:0] sector = job_child ? child_sector : result_sector;
   wire [2:0]  key = job_child ? child_key : entry_key[3*entry +: 3];
   wire [2:0]  slot = job_child ? child_slot : entry_slot[3*entry +: 3];
   // A partial write comes twice: first as a read of its old counter (the

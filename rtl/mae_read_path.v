@@ -175,16 +175,21 @@ module mae_read_path (
   // stage, since that write may already be answered and the memory
   // controller orders a read only behind the writes that it has taken. Each
   // queue entry registers whether the writes that the stage held or took in
-  // the cycle before include one of its sector, from its own registered
-  // sector, so that no compare lies on the issue path or behind the
-  // dispatch's selection of the sector. A read enters the queue held if the
-  // stage held or took any write in the cycle before, and is judged by its
-  // sector from the next cycle on. A read behind a write of its sector
-  // therefore leaves in the third cycle after the write has transferred. No
-  // write of a sector enters the stage while a read of it holds its hazard
-  // entry, and the write that released the entry before the read had entered
-  // the stage by the time the read reaches the queue.
+  // the cycle before include one of its sector, so that no compare lies on
+  // the issue path. A read enters the queue held if one of those writes is of
+  // the sector that it brings, and is judged by its registered sector from the
+  // next cycle on. A read behind a write of its sector therefore leaves in the
+  // third cycle after the write has transferred, and a read behind writes of
+  // other sectors alone is not delayed. No write of a sector enters the stage
+  // while a read of it holds its hazard entry, and the write that released the
+  // entry before the read had entered the stage by the time the read reaches
+  // the queue.
   wire [1:0]  queue_held;
+
+  wire [25:0] push_address = {1'b0, issue_sector};
+  wire        push_held = |(write_held_valid & {write_held_addr[52 +: 26] == push_address,
+                                                write_held_addr[26 +: 26] == push_address,
+                                                write_held_addr[0 +: 26] == push_address});
 
   generate
     for (q = 0; q < 2; q = q + 1) begin : g_held
@@ -198,7 +203,7 @@ module mae_read_path (
         if (reset) begin
           held_q <= 1'b0;
         end else if (issue_push & (queue_tail[0] == q)) begin
-          held_q <= |write_held_valid;
+          held_q <= push_held;
         end else begin
           held_q <= held;
         end

@@ -579,6 +579,7 @@ module mae_slice #(
   wire         result_valid;
   wire         result_ready;
   wire [5:0]   result_tag;
+  wire [24:0]  result_sector;
   wire         result_write;
   wire [63:0]  result_major;
   wire [5:0]   result_minor;
@@ -626,6 +627,7 @@ module mae_slice #(
     .result_valid       (result_valid),
     .result_ready       (result_ready),
     .result_tag         (result_tag),
+    .result_sector      (result_sector),
     .result_write       (result_write),
     .result_major       (result_major),
     .result_minor       (result_minor),
@@ -801,6 +803,7 @@ module mae_slice #(
     .result_valid          (result_valid),
     .result_ready          (result_ready),
     .result_tag            (result_tag),
+    .result_sector         (result_sector),
     .result_write          (result_write),
     .result_major          (result_major),
     .result_minor          (result_minor),
@@ -815,7 +818,6 @@ module mae_slice #(
     .child_slot            (child_slot),
     .child_old_counter     (child_old_counter),
     .child_new_counter     (child_new_counter),
-    .entry_address         (entry_address),
     .entry_key             (entry_key),
     .entry_port            (entry_port),
     .entry_id              (entry_id),
