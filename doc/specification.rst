@@ -547,7 +547,8 @@ Read
    request for its key slot, address and counter, sent in issue order once a
    place for its response is free. While a write of the same sector is still
    in the register stage of ``mc_wreq``, the read waits and issues in the
-   third cycle after that write transfers. The write path answers a write once its
+   third cycle after that write transfers; writes of other sectors in that
+   stage do not delay it. The write path answers a write once its
    data has entered that stage, and the memory controller orders a read only
    behind the writes that it has taken, so a read issued after the answer
    would otherwise return the old data. The old-sector read of a partial
@@ -830,7 +831,7 @@ queueing in skid buffers and behind the tag block. So ``R = L + 16`` for a
 memory latency of ``L`` cycles, and one sector a cycle needs ``L`` of 16 or
 less. The table gives this bound beside the rates that the testbench measures
 (``test=workload`` at 16 cycles, ``test=streams`` at 24 and 32, on the RTL of
-commit a64c0b1).
+commit 0ad6d27); ``test=streams`` fails below the measured rates.
 
 .. list-table::
    :header-rows: 1
@@ -1412,7 +1413,9 @@ from registers, and a late choice only picks between two reads. The heads of
 the slice's queues (the read path's beat order, the write path's data queue
 and the counter cache's results) wait in registers of their own, and units
 that are far apart meet through registers (a zero merge reaches the merge
-buffer through a two-entry stage).
+buffer through a two-entry stage). The counter cache's results carry their
+sector, so that the dispatch and the read hold's compare at the read path's
+queue start from flops and not from a selection among the hazard entries.
 
 Protocol models
 ---------------
