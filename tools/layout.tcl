@@ -56,3 +56,11 @@ proc layout_wiring_faults {} {
 proc layout_open_rings {} {
     finish_route
 }
+
+# The last rounds of repair on extracted wires of a routed database, each routed again, aiming
+# for a setup margin; any gain is routed, and at the end of a narrow miss late nets that go
+# round are shortened and the clocks of late registers are moved.
+proc layout_close_routed {rounds setup_margin hold_margin extract_args route_args} {
+    repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -all_gains -extract_args $extract_args -route_args $route_args
+}
