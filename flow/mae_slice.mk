@@ -88,12 +88,18 @@ $(SLICE_BUILD)/6_2_eco.odb: $(SLICE_BUILD)/6_1_fill.odb flow/mae_slice/eco.tcl f
 		ECO_ROUNDS=$(SLICE_ECO_ROUNDS) \
 		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/eco.tcl,$(SLICE_BUILD)/6_2_eco.log)
 
-# The pin stage on the repaired database gives the final database, DEF, netlist and
-# parasitics, and from these the GDS and timing views: a tie cell of its own for each
-# constant output, and a buffer beside each output pin whose slew at SS is over 240 ps.
-$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_2_eco.odb flow/mae_slice/pins_eco.tcl flow/mae_slice/report.tcl
+# The pin stage on the repaired database: a tie cell of its own for each constant output,
+# and a buffer beside each output pin whose slew at SS is over 240 ps.
+$(SLICE_BUILD)/6_3_pins.odb: $(SLICE_BUILD)/6_2_eco.odb flow/mae_slice/pins_eco.tcl flow/mae_slice/report.tcl
 	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_BUILD)/6_2_eco.spef ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
-		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/pins_eco.tcl,$(SLICE_BUILD)/6_final.log)
+		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/pins_eco.tcl,$(SLICE_BUILD)/6_3_pins.log)
+
+# The closing stage on the pin stage's database gives the final database, DEF, netlist and
+# parasitics, and from these the GDS and timing views: the last setup misses, by rounds of
+# repair on extracted wires.
+$(SLICE_BUILD)/6_final.odb: $(SLICE_BUILD)/6_3_pins.odb flow/mae_slice/close.tcl flow/mae_slice/report.tcl
+	$(SLICE_ENV) $(SLICE_CORNER_ENV) START=$< SPEF=$(SLICE_BUILD)/6_3_pins.spef ROUTE_SECONDS=$(SLICE_ROUTE_SECONDS) \
+		RCX_RULES=$(RCX_RULES) $(call pnr,flow/mae_slice/close.tcl,$(SLICE_BUILD)/6_final.log)
 
 # The final slice timed in scan shift too, as sign-off times every mode.
 $(SLICE_BUILD)/6_final_shift.summary: $(SLICE_BUILD)/6_final.odb flow/mae_slice/timing.tcl flow/mae_slice/report.tcl \
@@ -132,7 +138,7 @@ runs/mae_slice_placed.png: $(SLICE_BUILD)/2_place.odb flow/common/picture.tcl
 	mkdir -p $(@D)
 	convert $(SLICE_BUILD)/2_place.png -resize 900x900 -colors 64 $@
 
-.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-fill slice-eco slice-final \
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-groute slice-route slice-fill slice-eco slice-pins slice-final \
 	slice-gds slice-shift slice-views slice-all slice-picture
 slice-synth: $(SLICE_BUILD)/synth.v
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
@@ -142,6 +148,7 @@ slice-groute: $(SLICE_BUILD)/4_groute.odb
 slice-route: $(SLICE_BUILD)/5_route.odb
 slice-fill: $(SLICE_BUILD)/6_1_fill.odb
 slice-eco: $(SLICE_BUILD)/6_2_eco.odb
+slice-pins: $(SLICE_BUILD)/6_3_pins.odb
 slice-final: $(SLICE_BUILD)/6_final.odb
 slice-gds: $(SLICE_BUILD)/6_final.gds
 slice-shift: $(SLICE_BUILD)/6_final_shift.summary

@@ -418,7 +418,7 @@ set setup_margin 12.0
 set hold_margin [expr {min(21.0, $hold_before)}]
 set_extraction_rules_file $::env(RCX_RULES)
 proc route_violations {} {
-    set report [open $::env(BUILD)/6_final.drc.rpt]
+    set report [open $::env(BUILD)/6_3_pins.drc.rpt]
     set count [regexp -all {violation type} [read $report]]
     close $report
     return $count
@@ -441,7 +441,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         layout_repair_in_place -hold -hold_margin $hold_margin -setup_margin $setup_margin
     }
     legalize $cells_before
-    check_placement -verbose -report_file_name $::env(BUILD)/6_final.check.rpt
+    check_placement -verbose -report_file_name $::env(BUILD)/6_3_pins.check.rpt
     output_slews "round $round repaired"
 
     # Nets whose pins changed, or whose cells are new, resized or moved, lose their wires.
@@ -476,9 +476,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "pins: round $round: [dict size $changed] cells new, resized or moved; $touched nets routed again"
 
-    global_route -end_incremental -congestion_report_file $::env(BUILD)/6_final.congestion.rpt
+    global_route -end_incremental -congestion_report_file $::env(BUILD)/6_3_pins.congestion.rpt
     detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-        -output_drc $::env(BUILD)/6_final.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+        -output_drc $::env(BUILD)/6_3_pins.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
 
     # The router can give up with violations left and say that a further call may close
     # them from its wires. With buffers only on the slow outputs, the first round left 30 at
@@ -486,29 +486,29 @@ for {set round 1} {$round <= $rounds} {incr round} {
     for {set call 1} {$call <= 2 && [route_violations] > 0} {incr call} {
         puts "pins: round $round: [route_violations] router violations left, routing again"
         detailed_route -bottom_routing_layer M2 -top_routing_layer M6 \
-            -output_drc $::env(BUILD)/6_final.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
+            -output_drc $::env(BUILD)/6_3_pins.drc.rpt -droute_time_limit $::env(ROUTE_SECONDS)
     }
     layout_open_rings
 
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
-    check_placement -verbose -report_file_name $::env(BUILD)/6_final.check.rpt
+    check_placement -verbose -report_file_name $::env(BUILD)/6_3_pins.check.rpt
     puts "pins: round $round: [layout_wiring_faults] wiring faults"
-    detailed_route -check_only -output_drc $::env(BUILD)/6_final.drc.rpt
+    detailed_route -check_only -output_drc $::env(BUILD)/6_3_pins.drc.rpt
 
     # Extraction drops the router's patches, so the database is written before it.
     if {$round == $rounds} {
-        write_db $::env(BUILD)/6_final.odb
-        write_def $::env(BUILD)/6_final.def
-        write_verilog $::env(BUILD)/6_final.v
+        write_db $::env(BUILD)/6_3_pins.odb
+        write_def $::env(BUILD)/6_3_pins.def
+        write_verilog $::env(BUILD)/6_3_pins.v
     }
     extract_parasitics
-    write_spef $::env(BUILD)/6_final.spef
+    write_spef $::env(BUILD)/6_3_pins.spef
     foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(BUILD)/6_final.spef
+        read_spef -corner $corner $::env(BUILD)/6_3_pins.spef
     }
     output_slews "round $round routed"
 }
 
-set stage 6_final
+set stage 6_3_pins
 source flow/mae_slice/report.tcl
