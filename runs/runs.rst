@@ -399,3 +399,23 @@ record beside this table.
      - -
      - 0
      - 27,873.6 um2 of cells, 147.23 mW, drop 0.76%
+   * - slice_read_hold_ninth
+     - 3bc8aa7 (build r)
+     - mae_slice
+     - closing stage (final), GDS and views
+     - -1.9; sign-off +3.5
+     - -0.0
+     - 19.2 (FF); sign-off 12.3 (FF)
+     - 3 tracks on 3 edges
+     - 0
+     - 162,864 cells, 27,804 um2
+   * - top_ninth
+     - 3bc8aa7 (run V, on build r)
+     - tupiza_mae
+     - final stage, GDS and hand-off views
+     - -730.3 (placed -256.9, global route -605.1); sign-off -694.3
+     - -7,013
+     - 7.3 (SS), -0.2 (FF); sign-off -19.4 (SS), -21.1 (FF)
+     - 3,241 tracks, 0 edges short
+     - 0
+     - 987.6 x 611.3 um die, 185,254 cells
