@@ -62,10 +62,10 @@ models are written in functional mode, with ``scan_en`` held at 0, so they
 hold no scan path. The slices' SRAMs have a typical view only, so every arc
 through an SRAM is an estimate.
 
-The views of record were written from run U (record top_eighth), the top of
-record, laid out on the slice of record (build q, record slice_pins_seventh),
-about a minute a model. The abstract is 2.2 MB and the SS, TT and FF models
-34.4, 33.9 and 33.6 MB. Neither level meets its timing yet (README, Open items), so the
+The views of record were written from run V (record top_ninth), the top of
+record, laid out on the slice of record (build r, record
+slice_read_hold_ninth), about a minute a model. The abstract is 2.2 MB and the
+SS, TT and FF models 34.6, 33.9 and 34.5 MB. Neither level meets its timing yet (README, Open items), so the
 models give the block as it stands.
 
 The netlist and SPEF of the top hold the slices as instances. A flat timing
@@ -128,8 +128,8 @@ Clock and reset
 
 ``clk`` is the block's only clock, at 740 ps in functional mode and 10 ns in
 scan shift. It drives a tree inside the block that reaches the slices' clock
-pins and the top's registers. In the top of record (run U) the top's
-registers are clocked 1,022.4 to 1,097.8 ps after ``clk`` at SS by the flow.
+pins and the top's registers. In the top of record (run V) the top's
+registers are clocked 1,029.4 to 1,099.3 ps after ``clk`` at SS by the flow.
 The Liberty models hold
 that insertion in their arcs, so the chip's tree drives the ``clk`` pin and
 balances nothing inside the block.
@@ -249,19 +249,20 @@ Open items
 The block is not signed off. The README's section Open items lists every
 miss with its figure and run; those that bear on integration are:
 
-- Setup. The top of record (run U, record top_eighth) misses functional
-  setup by 625.2 ps at SS at sign-off, on the crossbar's crossings, so the
-  block does not yet run at 740 ps; the slice of record meets setup (+2.8 ps
-  at SS). The Liberty models give the routed top as it stands and will change
-  when these close.
+- Setup. The top of record (run V, record top_ninth) misses functional
+  setup by 694.3 ps at SS at sign-off, on the crossbar's crossings, so the
+  block does not yet run at 740 ps; the sign-off command's slack check of the
+  slice of record passes at SS, but the slice's SS view gives its clock pin a
+  minimum period of 741.9 ps, 1.9 ps over the cycle. The Liberty models give
+  the routed top as it stands and will change when these close.
 - Hold, recovery and outputs. On the same top, hold misses at FF on the
-  memory inputs into the slices (-26.3 ps) and at SS and TT on one L2 input
-  (-27.1 ps), recovery on the reset into the synchronizer's copies for the L2
-  ready gates (-132.0 ps at SS), and outputs miss their budget (-181.3 ps at
-  SS, worst a scan output).
-- Slew. The scan-enable net breaks the 320 ps slew limit at SS at 221 pins
-  (399.4 ps), in both modes.
+  memory inputs into the slices (-21.1 ps) and at SS and TT on the L2 request
+  inputs (-19.4 ps), recovery on the reset into the synchronizer's copies for
+  the L2 ready gates (-239.2 ps at SS), and outputs miss their budget
+  (-165.8 ps at SS, worst a scan output).
+- Slew. The scan-enable net breaks the 320 ps slew limit at SS at 191 pins
+  (424.6 ps), in both modes.
 - Static drop. 2.29% on ``VDD`` and 2.52% on ``VSS`` on run R, against the
-  top's 2%, at the bumps of ``bump_sources.toml``; not computed on runs T and U.
+  top's 2%, at the bumps of ``bump_sources.toml``; not computed on runs T, U and V.
 - Views. There is no Liberty model of scan shift, and arcs through the
   slices' SRAMs are estimates.
