@@ -419,3 +419,13 @@ record beside this table.
      - 3,241 tracks, 0 edges short
      - 0
      - 987.6 x 611.3 um die, 185,254 cells
+   * - slice_signoff_ninth
+     - 3bc8aa7 (build r), whole run on c1ebbdd
+     - mae_slice
+     - whole sign-off run, not ended at the close: 20 checks pass, the RTL register check open on its tool row; drop, constraint audit, clocks and routing still running
+     - sign-off +3.5
+     - -
+     - 12.3 (FF, sign-off)
+     - -
+     - 0
+     - -
