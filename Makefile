@@ -42,12 +42,14 @@ ROUTED_CHECKS := macros,grid,routing,slack
 # The sign-off command's routing check of the top reads over six million um of wire and
 # took 94 minutes of the landing checks' three hours, so the landing checks hold the top to
 # its router's own findings (check-router-top) and make signoff runs that check in the
-# whole run.
-TOP_ROUTED_CHECKS := macros,grid,slack
+# whole run. Its slack check times three corners in two modes over 185,000 cells and took
+# 72 minutes (run V), at the end of the layout lane, which then ran past the three hours:
+# check-slack-top runs it alone, and make signoff in the whole run.
+TOP_ROUTED_CHECKS := macros,grid
 
 # checks of every landing, in two lanes (tests/landing.sh)
-.PHONY: test check-rtl-top check-rtl-slice check-routed-slice check-routed-top check-router-top check-router-case \
-	check-early-slice check-early-top
+.PHONY: test check-rtl-top check-rtl-slice check-routed-slice check-routed-top check-slack-top check-router-top \
+	check-router-case check-early-slice check-early-top
 test:
 	tests/landing.sh
 
@@ -62,6 +64,9 @@ check-routed-slice: slice-gds
 
 check-routed-top: top-gds
 	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only $(TOP_ROUTED_CHECKS) --out build/signoff/tupiza_mae.routed
+
+check-slack-top: top-gds
+	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only slack --out build/signoff/tupiza_mae.slack
 
 # the router's findings on the final top: no violation and no wiring fault
 check-router-top: top-final
