@@ -34,22 +34,26 @@ route: slice-gds slice-views top-gds
 SIGNOFF := signoff
 SIGNOFF_CORES ?= 8
 RTL_CHECKS := lock,design,bench,coverage,mutants
-# What the landing checks judge on each routed level: illegal macros, unconnected supplies,
-# unrouted nets and design rules, and slack. Unconstrained endpoints and constraints that match
-# nothing are judged on the placed layouts by the early runs, since the constraint audit of the
-# routed slice runs for over 40 minutes; make signoff runs it in the whole run.
-ROUTED_CHECKS := macros,grid,routing,slack
-# The sign-off command's routing check of the top reads over six million um of wire and
-# took 94 minutes of the landing checks' three hours, so the landing checks hold the top to
-# its router's own findings (check-router-top) and make signoff runs that check in the
-# whole run. Its slack check times three corners in two modes over 185,000 cells and took
-# 72 minutes (run V), at the end of the layout lane, which then ran past the three hours:
-# check-slack-top runs it alone, and make signoff in the whole run.
+# What the landing checks judge on each routed level: illegal macros, unconnected supplies
+# and, on the slice, slack. Unconstrained endpoints and constraints that match nothing are
+# judged on the placed layouts by the early runs, since the constraint audit of the routed
+# slice runs for over 40 minutes; make signoff runs it in the whole run.
+#
+# The sign-off command's routing check (unrouted nets and design rules) reads every wire in
+# tiles: on the top over six million um, 94 minutes of the landing checks' three hours; on
+# the slice of the mended read hold 77 minutes, since two tiles with markers are read again
+# in parts. The landing checks hold each level to its router's own findings instead
+# (check-router-slice, check-router-top), check-routing-slice runs the slice's check alone,
+# and make signoff runs both in the whole runs. The top's slack check times three corners in
+# two modes over 185,000 cells and took 72 minutes (run V); a landing run with it at the end
+# of the layout lane did not end within the CI's three hours, so check-slack-top runs it
+# alone, and make signoff in the whole run.
+ROUTED_CHECKS := macros,grid,slack
 TOP_ROUTED_CHECKS := macros,grid
 
 # checks of every landing, in two lanes (tests/landing.sh)
-.PHONY: test check-rtl-top check-rtl-slice check-routed-slice check-routed-top check-slack-top check-router-top \
-	check-router-case check-early-slice check-early-top
+.PHONY: test check-rtl-top check-rtl-slice check-routed-slice check-routing-slice check-routed-top check-slack-top \
+	check-router-slice check-router-top check-router-case check-early-slice check-early-top
 test:
 	tests/landing.sh
 
@@ -62,6 +66,9 @@ check-rtl-slice:
 check-routed-slice: slice-gds
 	$(SIGNOFF) run signoff/mae_slice.toml -j $(SIGNOFF_CORES) --only $(ROUTED_CHECKS) --out build/signoff/mae_slice.routed
 
+check-routing-slice: slice-gds
+	$(SIGNOFF) run signoff/mae_slice.toml -j $(SIGNOFF_CORES) --only routing --out build/signoff/mae_slice.routing
+
 check-routed-top: top-gds
 	$(SIGNOFF) run signoff/tupiza_mae.toml -j $(SIGNOFF_CORES) --only $(TOP_ROUTED_CHECKS) --out build/signoff/tupiza_mae.routed
 
@@ -72,11 +79,19 @@ check-slack-top: top-gds
 check-router-top: top-final
 	python3 tests/router/check_router.py top $(TOP_BUILD)/8_final.log $(TOP_BUILD)/8_final.drc.rpt
 
-# its failing case: a report with one short and a log with two wiring faults
+# the router's findings on the final slice, whose closing stage counts the wiring faults
+check-router-slice: slice-gds
+	python3 tests/router/check_router.py slice $(SLICE_BUILD)/6_final.log $(SLICE_BUILD)/6_final.drc.rpt close
+
+# its failing cases: a report with one short and a log with two wiring faults, and a log
+# without the count of the stage named
 check-router-case:
 	! python3 tests/router/check_router.py case tests/cases/router_violation/8_final.log \
 		tests/cases/router_violation/8_final.drc.rpt > build/check_router_case.log
 	grep -q '^FAIL router/case: .*lists 1 violations; 2 wiring faults' build/check_router_case.log
+	! python3 tests/router/check_router.py case tests/cases/router_violation/8_final.log \
+		tests/cases/router_violation/8_final.drc.rpt close > build/check_router_case.log
+	grep -q '^FAIL router/case: 0 counts of wiring faults' build/check_router_case.log
 
 check-early-slice: slice-place
 	$(SIGNOFF) run signoff/mae_slice.toml --early build/mae_slice/2_place.def --out build/signoff/mae_slice.early

@@ -3,8 +3,8 @@
 #
 # The layout lane builds both levels on cores 0-7, then judges the routed top and runs the
 # top's netlist checks. The check lane runs on cores 8-14 the RTL checks, the placed slice's
-# early run as soon as the slice is placed, and each check on a layout once the layout lane
-# has finished it. A step that waits for a layout which failed is counted as failed and not
+# early run as soon as the slice is placed, and each other check on a layout once the layout
+# lane has finished it. A step that waits for a layout which failed is counted as failed and not
 # run, so that two makes never build one target. Each step's output goes to its own log
 # under build/landing; each step's start and end are printed as they come, and every log at
 # the end. Steps still running at LANDING_LIMIT seconds (10,200 by default, under the CI's
@@ -18,10 +18,10 @@ mkdir -p $out
 
 # A step named step@layout waits for that layout's step and is not run if it failed.
 LAYOUT_LANE="slice-place slice-gds slice-views top-place top-gds check-router-top@top-gds \
-check-routed-top@top-gds equiv-top@top-gds equiv-case@top-gds check-scan@top-gds check-early-top@top-place"
+check-routed-top@top-gds equiv-top@top-gds equiv-case@top-gds check-scan@top-gds"
 CHECK_LANE="check-rtl-slice check-early-slice@slice-place check-rtl-top check-router-case check-four-state \
-check-four-state-case check-routed-slice@slice-gds equiv-slice@slice-gds check-scan-case@slice-gds \
-check-floorplan@top-place check-floorplan-case@top-place"
+check-four-state-case check-routed-slice@slice-gds check-router-slice@slice-gds equiv-slice@slice-gds \
+check-scan-case@slice-gds check-floorplan@top-place check-floorplan-case@top-place check-early-top@top-place"
 limit=${LANDING_LIMIT:-10200}
 
 stamp() { date -u +%H:%M:%S; }
