@@ -82,3 +82,14 @@ of 20 in control logic, one more control mutant proved equivalent. The
 survivor, 28, is the mutant that record mutants_third found to change no
 output; that study was not repeated on this RTL, whose write path is
 unchanged since.
+
+Checks run alone on build r after the whole run
+-----------------------------------------------
+
+The routing check passed (6 of 6 items, 4,628 s) in the landing run of
+record landing_ninth, on a rebuild whose DEF is build r's byte for byte. A run
+of the clock check alone (``signoff run signoff/mae_slice.toml -j 2 --only
+clocks``, folder ``build/signoff/mae_slice.R.clocks``, on cores 8 to 14 beside
+the top's LVS and DRC runs) was stopped after 2 hours 28 minutes, still in the
+constraint audit at SS in the function mode, on which the check waits; it has
+no verdict. The static drop was not run again.

@@ -131,11 +131,26 @@ two levels' crossbar registers stand up to 53.2 ps from their joint mean at
 SS and 48.0 ps at FF, against 37 ps, so those two items fail, as on runs T
 and U.
 
-Not run on run V
-----------------
+LVS on run V
+------------
 
-LVS, DRC, the clock, routing, power and drop checks of the top were not run
-on run V: the top's LVS needs 27 to 31 GB, and the slice's whole sign-off run
-beside it was stopped twice by the machine running out of memory (record
-slice_signoff_ninth). Run U's LVS passed every item on the same top flow.
-Flat timing was not run.
+``signoff run signoff/tupiza_mae.toml -j 1 --only lvs``, folder
+``build/signoff/tupiza_mae.V.lvs``, 46 minutes, with the slice's clock check
+beside it::
+
+    PASS  lvs          7 of 7 items passed, 2742 s
+      note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+      note: traced to their pins, and not checked inside: mae_slice
+
+Macros and supplies passed on the same layout in the landing run of record
+landing_ninth (``--only macros,grid``; its top is run V's DEF byte for byte).
+
+Not run to an end on run V
+--------------------------
+
+DRC (``--only drc -j 4``, folder ``build/signoff/tupiza_mae.V.drc``) was
+stopped 78 minutes in, with 119 of its 1,228 windows checked, at a rate that
+would have taken about seven more hours; it has no verdict on run V. Its last
+verdict is run R's (record top_grid_fifth), on the same grid. The clock,
+routing, power and drop checks of the top were not run on run V, nor flat
+timing.
