@@ -9,6 +9,9 @@
 # under build/landing; each step's start and end are printed as they come, and every log at
 # the end. Steps still running at LANDING_LIMIT seconds (10,200 by default, under the CI's
 # three hours) are stopped and counted as failed, so that the logs are printed all the same.
+# The build folder's file system needs LANDING_DISK_GB of free space (24 by default; a full
+# run leaves about 17 GB in build): with less the run fails at once, and each step's end
+# prints the space left, so that a full disk is named as the cause.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -25,6 +28,7 @@ check-scan-case@slice-gds check-floorplan@top-place check-floorplan-case@top-pla
 limit=${LANDING_LIMIT:-10200}
 
 stamp() { date -u +%H:%M:%S; }
+free_gb() { df -Pk build | awk 'NR == 2 { printf "%d", $4 / 1048576 }'; }
 
 # $1 lane name, $2 make variables, then the steps
 lane() {
@@ -47,7 +51,7 @@ lane() {
         else
             echo fail > $out/$step.done
         fi
-        echo "$(stamp) $name: $step $(cat $out/$step.done)" | tee -a $out/lanes.log
+        echo "$(stamp) $name: $step $(cat $out/$step.done) ($(free_gb) GB free)" | tee -a $out/lanes.log
     done
 }
 
@@ -56,10 +60,17 @@ if [ $last -lt 9 ]; then
     echo "FAIL landing: the lanes need 10 cores or more, and this machine has $((last + 1))"
     exit 1
 fi
+need=${LANDING_DISK_GB:-24}
+free=$(free_gb)
+if ! [ "$free" -ge "$need" ] 2>/dev/null; then
+    echo "FAIL landing: the build folder's file system has ${free:-no figure for its} GB free, and a landing run needs $need"
+    exit 1
+fi
+echo "$(stamp) landing: $free GB free in build, $(nproc) cores" | tee -a $out/lanes.log
 # each lane in a process group of its own, which timeout stops whole at the limit
-timeout -k 60 $limit taskset -c 0-7 bash -c "$(declare -f stamp lane); out=$out; lane layout 'CPUS=0-7 THREADS=8 SIGNOFF_CORES=8' $LAYOUT_LANE" &
+timeout -k 60 $limit taskset -c 0-7 bash -c "$(declare -f stamp free_gb lane); out=$out; lane layout 'CPUS=0-7 THREADS=8 SIGNOFF_CORES=8' $LAYOUT_LANE" &
 layout_pid=$!
-timeout -k 60 $limit taskset -c 8-$last bash -c "$(declare -f stamp lane); out=$out; lane check 'CPUS=8-$last THREADS=$((last - 7)) SIGNOFF_CORES=$((last - 7))' $CHECK_LANE" &
+timeout -k 60 $limit taskset -c 8-$last bash -c "$(declare -f stamp free_gb lane); out=$out; lane check 'CPUS=8-$last THREADS=$((last - 7)) SIGNOFF_CORES=$((last - 7))' $CHECK_LANE" &
 check_pid=$!
 wait $layout_pid $check_pid
 for item in $LAYOUT_LANE $CHECK_LANE; do
