@@ -79,10 +79,64 @@ slice to its router's own findings in the closing stage (no violation in the
 router's last check after fill, no wiring fault), with a failing case in
 ``check-router-case``, and ``make check-routing-slice`` runs the sign-off
 command's routing check alone. The top's early run moves to the check lane.
-That arrangement was not run as a whole here; its steps are the ones above,
-less the routing check, plus the router check of the slice, which passes on
-build r:
+Its router check of the slice passes on build r:
 
 .. code-block:: text
 
    PASS router/slice: 0 router violations and 0 wiring faults in the final database
+
+CI run of that arrangement, and a second full run
+-------------------------------------------------
+
+The CI's run of the arrangement above failed 30 minutes in: the disk was
+full ("No space left on device"), so the slice's views, the top's placement
+and the top's RTL checks failed, and every step after them ended with neither
+pass nor fail. Commit 8c00143 makes the landing checks fail at once, and say
+so, when the build folder's file system has under 24 GB free, and prints the
+space left at each step's end.
+
+A run of ``.ci/run`` on commit 8c00143 (HOME empty, fresh clone, empty
+``build``, nothing else running) passed 23 steps of 23 in 6,261 s
+(``rc=0 seconds=6261``). Sampled once a minute, the memory in use peaked at
+25 GB and the ``build`` folder at 16.6 GB. The final DEFs are again build r's
+and run V's byte for byte. Lanes (UTC):
+
+=========================== ======== ======== ======== =====================
+step                        lane     start    end      minutes
+=========================== ======== ======== ======== =====================
+slice-place                 layout   05:20:24 05:24:34 4.2
+slice-gds                   layout   05:24:34 05:52:53 28.3
+slice-views                 layout   05:52:53 05:53:43 0.8
+top-place                   layout   05:53:43 06:00:20 6.6
+top-gds                     layout   06:00:20 06:33:04 32.7
+check-router-top            layout   06:33:04 06:33:05 0.0
+check-routed-top            layout   06:33:05 06:56:28 23.4
+equiv-top                   layout   06:56:28 06:57:13 0.8
+equiv-case                  layout   06:57:13 06:57:26 0.2
+check-scan                  layout   06:57:26 06:58:45 1.3
+check-rtl-slice             check    05:20:24 05:31:13 10.8
+check-early-slice           check    05:31:13 05:43:49 12.6
+check-rtl-top               check    05:43:49 06:00:20 16.5
+check-router-case           check    06:00:20 06:00:21 0.0
+check-four-state            check    06:00:21 06:01:02 0.7
+check-four-state-case       check    06:01:02 06:01:04 0.0
+check-routed-slice          check    06:01:04 06:48:30 47.4
+check-router-slice          check    06:48:30 06:48:31 0.0
+equiv-slice                 check    06:48:31 06:50:17 1.8
+check-scan-case             check    06:50:17 06:50:37 0.3
+check-floorplan             check    06:50:37 06:50:41 0.1
+check-floorplan-case        check    06:50:41 06:50:45 0.1
+check-early-top             check    06:50:45 07:04:40 13.9
+=========================== ======== ======== ======== =====================
+
+The routed slice's checks (``--only macros,grid,slack``):
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 362 s
+   PASS  macros       15 of 15 items passed, 2716 s
+   PASS  slack        36 of 36 items passed, 2840 s
+   figures: period_ns=0.74 setup_slack_ns=0.003533 hold_slack_ns=0.01233
+
+Each lane ended within 1 hour 45 minutes of the start, 75 minutes inside the
+CI's three hours on this machine.
